@@ -8,42 +8,49 @@ LOCK_ENTRIES ?= 22
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/hle_pkg.sv $(filter-out $(RTL_DIR)/hle_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -threads 8
+THREADS ?= 8
+OPENROAD ?= openroad -no_init -threads $(THREADS)
 OPENROAD_REPORT ?= openroad -no_init -threads 1
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
 export FLOW_HOME FLOW_BUILD LOCK_ENTRIES RTL_FILES
 export TMPDIR := /tmp
-export OMP_NUM_THREADS := 8
+export OMP_NUM_THREADS := $(THREADS)
+export FLOW_THREADS := $(THREADS)
 
 SDC_FILES := flow/sdc/hle_common.sdc flow/sdc/hle_full.sdc flow/sdc/hle_econ.sdc flow/sdc/hle_shift.sdc
-SYNTH_INPUTS := flow/synth.tcl flow/config.tcl $(RTL_FILES)
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/config.tcl
-PDN_INPUTS := flow/pdn.tcl flow/config.tcl
-PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/timing.tcl flow/report.tcl flow/config.tcl $(SDC_FILES)
-CTS_INPUTS := flow/cts.tcl flow/timing.tcl flow/config.tcl $(SDC_FILES)
-REPAIR_INPUTS := flow/repair.tcl flow/timing.tcl flow/config.tcl $(SDC_FILES)
-GRT_INPUTS := flow/grt.tcl flow/timing.tcl flow/config.tcl $(SDC_FILES)
-ROUTE_INPUTS := flow/route.tcl flow/config.tcl
-ECO_INPUTS := flow/eco.tcl flow/timing.tcl flow/config.tcl $(SDC_FILES)
+SYNTH_INPUTS := flow/synth.tcl flow/config.tcl flow/settings/synth.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/config.tcl flow/settings/floorplan.tcl
+PDN_INPUTS := flow/pdn.tcl flow/config.tcl flow/settings/pdn.tcl
+PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/timing.tcl flow/report.tcl flow/config.tcl flow/settings/place.tcl $(SDC_FILES)
+CTS_INPUTS := flow/cts.tcl flow/scan_enable.tcl flow/timing.tcl flow/config.tcl flow/settings/cts.tcl $(SDC_FILES)
+REPAIR_INPUTS := flow/repair.tcl flow/timing.tcl flow/config.tcl flow/settings/repair.tcl $(SDC_FILES)
+GRT_INPUTS := flow/grt.tcl flow/timing.tcl flow/config.tcl flow/settings/grt.tcl $(SDC_FILES)
+ROUTE_INPUTS := flow/route.tcl flow/config.tcl flow/settings/route.tcl
+ECO_INPUTS := flow/eco.tcl flow/timing.tcl flow/config.tcl flow/settings/eco.tcl $(SDC_FILES)
 FINAL_INPUTS := flow/finish.tcl flow/config.tcl
 FINAL_DIR := $(FLOW_BUILD)/final
 
 # A stage runs again when the hash of its inputs' content (and of the stage before)
 # changes. Dates are not used, because every checkout lays the files anew, and
-# paths are not either, so that a build folder can be moved.
+# paths are not either, so that a build folder can be moved. Each stage's wall
+# time goes into stage_times.csv with the commit and the thread count.
+REVISION = $$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(git diff --quiet HEAD -- 2>/dev/null || echo -modified)
+
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	@hash=$$( { echo "$(LOCK_ENTRIES) $(RTL_FILES)"; for file in $(2); do sha256sum < $$file || echo missing $$file; done; } | sha256sum | cut -c1-64); \
+	@hash=$$( { echo "$(LOCK_ENTRIES) $(RTL_FILES) $(THREADS)"; for file in $(2); do sha256sum < $$file || echo missing $$file; done; } | sha256sum | cut -c1-64); \
 	stamp=$(FLOW_BUILD)/$(1).sha; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $$stamp; \
 	  echo "$(1): running, log in $(FLOW_BUILD)/logs/$(1).log"; \
+	  start=$$(date +%s); \
 	  $(3) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
 	  echo $$hash > $$stamp; \
+	  echo "$(1),$$(date -u -d @$$start +%FT%TZ),$$(( $$(date +%s) - start )),$(THREADS),$(REVISION)" >> $(FLOW_BUILD)/stage_times.csv; \
 	fi
 endef
 
@@ -184,3 +191,4 @@ clean-flow:
 
 -include flow/ci.mk
 -include flow/signoff.mk
+-include flow/tests.mk

@@ -1,3 +1,4 @@
+set settings_through cts
 source flow/config.tcl
 source flow/timing.tcl
 set_thread_count $threads
@@ -290,7 +291,7 @@ proc hang_on_tree {entries level} {
       lappend candidates {*}[branch_nets $root]
     }
     foreach net $candidates {
-      if {$level eq "leaf" && ![is_leaf_net $net]} {
+      if {$level eq "leaf" && (![is_leaf_net $net] || [drives_buffer $net])} {
         continue
       }
       if {$level eq "above" && ![drives_leaf_buffer $net]} {
@@ -316,6 +317,15 @@ proc hang_on_tree {entries level} {
   }
 }
 
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc drives_leaf_buffer {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -329,9 +339,103 @@ proc drives_leaf_buffer {net} {
   return 0
 }
 
+# Gives each pin a buffer of its own beside it, driven from the nearest net one
+# level above the leaves of its branch.
+proc hang_with_buffer {entries} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::macro_clock_buffer]
+  set count 0
+  foreach entry $entries {
+    lassign $entry iterm roots
+    incr count
+    set name clkmacro_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    hang_on_tree [list [list [$buffer findITerm A] $roots]] above
+  }
+}
+
 # MACRO PINS AND LINK GATES BACK
-hang_on_tree $macro_clocks leaf
+# A macro clock pin is 25 fF, as much as 40 register clock pins. Hung on a leaf
+# net, four of them made that leaf the latest of eclk by 13 ps, with 121 ps of
+# slew at its registers, so each macro pin gets a buffer of its own instead.
+hang_with_buffer $macro_clocks
 hang_on_tree $link_gates above
+
+# STRAY REGISTERS
+# The tree builder leaves a few registers on trunk nets beside the buffers that
+# those nets drive. One such register had 95 ps of clock slew at TT on a trunk
+# net 77 um wide, so each goes to the nearest leaf net of its branch.
+set strays {}
+foreach root $root_nets {
+  foreach net [branch_nets [$block findNet $root]] {
+    if {![drives_buffer $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|ICG|AO22)} [$master getName]] && ![$master isBlock]} {
+        lappend strays [list $iterm [list [$block findNet $root]]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $strays] registers moved from trunk nets to leaf nets"
+hang_on_tree $strays leaf
+
+# CROWDED LEAVES
+# The tree builder left all 92 cclk registers on one leaf buffer (54 ps of
+# clock slew at TT before routing, against 60). A leaf net with more sinks than
+# a cluster holds gets a level of leaf buffers, one for each group of nearby
+# registers, so that every register of the net stays on the same level.
+set split_master [[ord::get_db] findMaster $cts_root_buffer]
+set split_leaves 0
+foreach root $root_nets {
+  foreach net [branch_nets [$block findNet $root]] {
+    if {![is_leaf_net $net] || [drives_buffer $net]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $leaf_max_sinks} {
+      continue
+    }
+    incr split_leaves
+    set group_count 0
+    foreach group [split_by_location $sinks $cts_cluster_size $leaf_gate_max_span] {
+      set name [$net getName]_split[incr group_count]
+      set buffer [odb::dbInst_create $block $split_master $name]
+      set group_net [odb::dbNet_create $block $name]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      set xs 0
+      set ys 0
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+        lassign [$iterm getAvgXY] found x y
+        incr xs $x
+        incr ys $y
+      }
+      $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "cts: [$net getName] with [llength $sinks] sinks split into $group_count leaf nets"
+  }
+}
+puts "cts: $split_leaves crowded leaf nets split"
 
 # BRANCH BALANCE
 # The trees of the eclk branches are built apart and differ in depth, and where
@@ -341,6 +445,9 @@ hang_on_tree $link_gates above
 # latest register of the clock gets buffers right below it, as many as bring
 # its registers into the skew window without passing that latest register.
 # The subtrees are balanced first, then the branches, then the leaf gates.
+# The buffers go ahead of the point's driver, where each drives one pin and
+# adds a known delay. Placed after the driver, a buffer drove all of its loads
+# (42 fF on one trunk net) and added 66 ps where 22 were wanted.
 proc balance_points {points {target 0}} {
   if {$target == 0} {
     set target $::eclk_skew_target_ps
@@ -378,11 +485,15 @@ proc balance_points {points {target 0}} {
         $point $earliest $last $latest $count]
     }
     set driver [[[$block findNet $point] getFirstOutput] getInst]
+    set clock_input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$clock_input eq "NULL"} {
+      error "cts: no clock input on [$driver getName], the driver of $point"
+    }
+    set input_pin [$driver getName]/[[$clock_input getMTerm] getName]
     lassign [$driver getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
-      set loads [get_pins -of_objects [get_nets $point] -filter "direction == input"]
-      insert_buffer -buffer_cell $::balance_buffer -net $point -load_pins $loads \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      insert_buffer -buffer_cell $::balance_buffer -net [get_nets -of_objects [get_pins $input_pin]] \
+        -load_pins [get_pins $input_pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name clkbal_${i}_$point -net_name clkbal_${i}_$point
     }
   }
@@ -444,6 +555,12 @@ foreach inst $head_cells {
   $inst setPlacementStatus FIRM
 }
 check_placement
+
+# SCAN ENABLE AND TEST MODE
+# repair_design leaves nets that end on clock-gate pins alone, so the scan
+# enable reached the gates' SE pins at up to 403 ps against 320. Both test
+# controls get a buffer tree of their own here, kept through repair and ECO.
+source flow/scan_enable.tcl
 
 retie_gate_enables
 write_db $build_dir/cts.odb

@@ -1,6 +1,7 @@
+set settings_through eco
 source flow/config.tcl
 source flow/timing.tcl
-set_thread_count $route_threads
+set_thread_count $threads
 set mode $::env(MODE)
 read_db $build_dir/$::env(ECO_FROM).odb
 untie_gate_enables

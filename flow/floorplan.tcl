@@ -1,3 +1,4 @@
+set settings_through floorplan
 source flow/config.tcl
 set_thread_count $threads
 

@@ -1,3 +1,4 @@
+set settings_through grt
 source flow/config.tcl
 source flow/timing.tcl
 set_thread_count $threads

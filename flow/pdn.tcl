@@ -1,3 +1,4 @@
+set settings_through pdn
 source flow/config.tcl
 set_thread_count $threads
 read_db $build_dir/floorplan.odb

@@ -1,3 +1,4 @@
+set settings_through place
 source flow/config.tcl
 source flow/timing.tcl
 source flow/scan.tcl

@@ -1,3 +1,4 @@
+set settings_through repair
 source flow/config.tcl
 source flow/timing.tcl
 set mode $::env(MODE)

@@ -1,5 +1,6 @@
+set settings_through route
 source flow/config.tcl
-set_thread_count $route_threads
+set_thread_count $threads
 read_db $build_dir/grt.odb
 set report_dir $build_dir/reports
 file mkdir $report_dir

@@ -1,4 +1,5 @@
 yosys -import
+set settings_through synth
 source flow/config.tcl
 set out_dir $build_dir/synth
 file mkdir $out_dir
@@ -14,6 +15,28 @@ read_slang --top $design -G LOCK_ENTRIES=$lock_entries -D SYNTHESIS --ignore-ass
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# The arrays (synchronizer stages, egress prefetch) are mapped to flops before
+# synth's memory pass, which merges an array's constant-address writes
+# (memory_share) and widens it into one word (opt_mem_widen), so that every
+# element after the first loses its name. The RAMs are kit macros, so no other
+# memory is inferred. The element nets are marked keep because opt_clean would
+# otherwise name each flop after a port alias of its output (q) instead.
+yosys proc
+memory_collect
+memory_map
+select -assert-min 1 {c:$memory*}
+setattr -set keep 1 {c:$memory*} %co1:+\[Q\] w:* %i
+
+# REGISTER COPIES
+# Every flop is marked keep until generic synthesis ends, because opt_merge would
+# otherwise fold the fan-out copies and duplicated port registers into one flop.
+# wreduce still folds register bits that share one input, and a register that
+# leaves through several ports takes the ports' names only bit by bit, so those
+# registers are split into single flops here.
+setattr -set keep 1 t:\$*dff*
+simplemap w:*.candidate6 w:*.mem_clk_sel w:*.mem_cmd_write %u %u {%ci1:+[Q]} t:\$*dff* %i
+
 # GENERIC SYNTHESIS
 # The stock full-adder map is left out and ABC runs once at the end, since that
 # maps the arithmetic of the hash and counters faster on this kit.
@@ -24,6 +47,8 @@ chformal -remove
 delete t:\$print
 renames -wire
 opt -purge
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 
 # CLOCK GATES
 # Enables that hold a wide register get a kit ICG. SE is tied low here and moved

@@ -1,7 +1,7 @@
 import re
 import sys
 
-CONFIG = "flow/config.tcl"
+CONFIG = "flow/settings/cts.tcl"
 
 
 def read_limit(name):

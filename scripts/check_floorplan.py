@@ -1,11 +1,13 @@
+import glob
 import math
+import os
 import re
 import sys
 import tomllib
 
 import odb
 
-CONFIG = "flow/config.tcl"
+SETTINGS = "flow/settings"
 LIMITS = "signoff/hle.limits.toml"
 
 MACRO_GROUPS = [
@@ -32,9 +34,14 @@ def fail(message):
     failures.append(message)
 
 
-def read_settings(path):
+def read_settings(folder):
     settings = {}
-    for line in open(path):
+    lines = []
+    for path in sorted(glob.glob(os.path.join(folder, "*.tcl"))):
+        lines += open(path).readlines()
+    if not lines:
+        sys.exit(f"check_floorplan: no settings in {folder}")
+    for line in lines:
         found = re.match(r"set (\w+) (\{[^}]*\}|\S+)", line.strip())
         if found:
             value = found.group(2).strip("{}")
@@ -52,7 +59,7 @@ def um(value, dbu):
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: openroad -python -exit scripts/check_floorplan.py PLACED.odb")
-    settings = read_settings(CONFIG)
+    settings = read_settings(SETTINGS)
     limits = tomllib.load(open(LIMITS, "rb"))
     db = odb.dbDatabase.create()
     db = odb.read_db(db, sys.argv[1])

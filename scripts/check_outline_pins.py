@@ -25,7 +25,7 @@ def area_um2(box, dbu):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python -exit scripts/check_outline_pins.py FINAL.odb flow/config.tcl")
+        sys.exit("usage: openroad -python -exit scripts/check_outline_pins.py FINAL.odb flow/settings/floorplan.tcl")
     database, settings_file = sys.argv[1:]
     if not os.path.isfile(database):
         sys.exit(f"check_outline_pins: FAIL no database {database}")

@@ -87,3 +87,9 @@ output_ns = [0.0, 2.75]
 [[goal]]
 figure = "bench_search_mps"
 min = 1066
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Core 163.080 x 212.220 um at 52% utilization, four rows of margin a side.
+[[goal]]
+figure = "die_area_um2"
+max = 36250

@@ -152,7 +152,7 @@ set_false_path -hold -from [get_clocks mclk_lo] -to [get_clocks mclk_hi] ;# no h
 # synchronizer. It is launched on the selector's side clock, about 250 ps ahead
 # of eclk at the registers, so it is bounded as a crossing.
 set_max_delay -ignore_clock_latency $eclk_period -from [get_clocks $eclk_source] -to [get_clocks eclk]
-set_false_path -hold -from [get_clocks $eclk_source] -to [get_clocks eclk] ;# synchronizer input, launched ahead of the eclk tree
+set_false_path -hold -from [get_clocks $eclk_source] -to [get_clocks eclk] ;# running source enable into u_mode_ctrl.u_selector_sync only: an early capture moves its synchronized edge by one cycle, checked by SELECTOR SYNC in tests/eclk_pulse_check.sv
 
 # eclk and its own source are one clock. The idle source is asynchronous to it.
 # Select into the idle source's synchronizer, asynchronous.
