@@ -1,70 +1,335 @@
 HLE integration notes
 =====================
 
-These notes are for the chip team that places the HLE in the search
-coprocessor. The ports and registers are in the HLE interface, and the design
-behind them in the HLE specification.
+The HLE is one cuckoo hash-lookup engine of the search coprocessor, a flat
+ASAP7 block of 167.4 x 216.54 um with 15 SRAM macros. These notes give what the
+chip team needs to place, connect and time it. The ports and registers are in
+the HLE interface, and the design behind them in the HLE specification.
+
+The figures below come from sign-off run S3 on layout F3 (commit 4a36420) and
+from the hand-off views written from the same final database. The block is not
+signed off. Run S3 leaves full-mode setup at -2.9 ps on 2 endpoints, the eclk
+skew at the slow corner at 93.1 ps against 80 ps, the clock-pin slew at TT and
+the slew on 27 clock-gate SE pins open.
 
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views`` from the final
-database:
+``make views`` writes the views under ``build/views`` from the final database
+(``FINAL_DB``, ``FINAL_GDS`` and ``VIEWS_DIR`` name other ones), then reads
+every view back and fails if one does not read back whole.
 
-- GDS and the block's LEF (``write_abstract_lef``), with pins on M4 to M7 and
-  no signal routing above M7.
-- The final Verilog netlist, without tap, fill and decap cells.
-- SPEF at the slow, typical and fast corner. ASAP7 has one set of RC rules,
-  so the three files come from one extraction.
-- Liberty timing models for full and econ at the slow and fast corner. Each is
-  written in an OpenROAD session of its own with one corner loaded, from an
-  SDC without ``set_driving_cell``, so that the fast view does not carry the
-  slow corner's clock-to-output times.
-- The per-mode SDC (full, econ, shift), written on the final layout.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The macros have typical-only, abstract views, so every figure that rests on
-them is an estimate, and the constraints derate their paths by 10%.
+   * - File
+     - Contents
+   * - ``hle.gds``
+     - The final GDS with fill, tap and decap cells, as sign-off's drc and
+       lvs read it. Cells are kept as instances.
+   * - ``hle.lef``
+     - Abstract: outline, signal pins, VDD and VSS on M9, and an obstruction
+       over the whole outline on M1 to M8.
+   * - ``hle.v``, ``hle_physical.v``
+     - Netlist without and with the physical-only cells (tap, fill, decap).
+       The physical one has the supply connections.
+   * - ``spef/hle_slow.spef``, ``spef/hle_fast.spef``
+     - The final extraction. ASAP7 has one set of RC rules, so both files are
+       the same extraction.
+   * - ``lib/hle_full_slow.lib`` and ``_fast``, ``lib/hle_econ_slow.lib`` and
+       ``_fast``
+     - Liberty timing models, one OpenROAD session each with one corner
+       loaded.
+   * - ``sdc/hle_full.sdc``, ``hle_econ.sdc``, ``hle_shift.sdc``
+     - The block's constraints of each mode, written out on the final layout
+       as plain SDC. They name the reference registers of the port budgets
+       and need no other file.
+
+The read-back uses the tools that the chip team would use. KLayout reads the
+GDS and holds its outline and pin labels to the LEF. A fresh OpenROAD database
+reads the LEF with the kit's LEFs and holds every pin to its edge and layer,
+and then links each netlist against the LEF's pins. OpenSTA reads each SDC on
+the netlist and SPEF, and each model in a small top (below).
+
+The SRAM macros have typical-only, abstract views. Every arc of the models
+that passes a macro, and every power and IR figure that includes them, is an
+estimate. Each model says so in its ``comment`` attribute and in the notes at
+its head.
+
+Placement and pins
+------------------
+
+Every signal pin lies on the edge that faces its partner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - west
+     - ``mem0_*``, ``mem1_*``
+     - M4, M6
+   * - east
+     - ``mem2_*``, ``mem3_*``
+     - M4, M6
+   * - south
+     - ``lnk_*``
+     - M5, M7
+   * - north
+     - ``csr_*``, clocks, resets, ``test_mode``, ``scan_*``
+     - M5, M7
+
+The block uses M1 to M7 for signals and M8 and M9 for its grid. The chip must
+route nothing over the block below M9. On M9 the block has only its supply
+straps, so the gaps between them are free.
 
 Clocks
 ------
 
-- ``mclk_hi`` (1066 MHz) and ``mclk_lo`` (800 MHz) come from asynchronous
-  PLLs and must both toggle during the power-up reset, at least four cycles
-  each. The glitch-free selector cannot leave a stopped source.
-- The memory controllers must run from the same source as eclk. They follow
-  ``memN_clk_sel`` and report the source they run on by ``memN_clk_ack``; the
-  engine resumes after a mode change only when all four acknowledge. Their
-  own clock tree should match the block's eclk insertion (at most 420 ps from
-  the clock pin to the registers, through the selector and root gates).
-- ``lclk`` (1125 MHz) and ``cclk`` (200 MHz) are asynchronous to everything
-  else. ``tclk`` clocks every register while ``test_mode`` is 1.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Clocks
+   * - ``mclk_hi``
+     - memory PLL, 1066 MHz
+     - 938
+     - eclk in full mode
+   * - ``mclk_lo``
+     - system PLL, 800 MHz, asynchronous to ``mclk_hi``
+     - 1,250
+     - eclk in econ mode
+   * - ``lclk``
+     - link PCS, asynchronous
+     - 888
+     - link side of both FIFOs
+   * - ``cclk``
+     - management, asynchronous
+     - 5,000
+     - control registers
+   * - ``tclk``
+     - tester
+     - 10,000
+     - every register while ``test_mode`` is 1
+
+eclk is the output of the block's glitch-free selector, which passes
+``mclk_hi`` or ``mclk_lo``, and then four root gates and a free-running branch.
+Both sources must toggle during the power-up reset, at least four cycles each,
+because the selector cannot turn off a stopped source. The selector never
+gives an eclk phase shorter than 469 ps (a phase of ``mclk_hi``).
+
+The memory controllers must run from the same source as eclk and should match
+the block's eclk insertion, from the ``mclk_hi`` or ``mclk_lo`` pin to the
+registers through the selector and root gates (limit 420 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run S3, F3)
+     - SS
+     - FF
+   * - eclk insertion, latest register
+     - 358.9 ps
+     - 244.4 ps
+   * - eclk mean arrival at the port registers
+     - 301.7 ps
+     - 197.1 ps
+   * - eclk skew at the port registers (1,633 registers)
+     - 43.1 ps
+     - 34.0 ps
+   * - lclk mean arrival and skew at the port registers (215)
+     - 217.0 ps, 15.0 ps
+     - 140.9 ps, 9.4 ps
+   * - cclk mean arrival and skew at the port registers (57)
+     - 91.7 ps, 0.7 ps
+     - 57.4 ps, 0.8 ps
+
+Port timing
+-----------
+
+Every memory and control port is registered next to its pin. External delays
+count from the mean clock arrival at the block's registers, so the insertion
+delay is not part of a budget, only the registers' spread around the mean.
+Minimum external delays are 0 from the same reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max (ps)
+   * - ``mem*_rdata``, ``mem*_cmd_*``, ``mem*_clk_sel``, full
+     - eclk from ``mclk_hi``
+     - 375 (40% of 938)
+   * - the same, econ
+     - eclk from ``mclk_lo``
+     - 500 (40% of 1,250)
+   * - ``lnk_*``
+     - lclk
+     - 445
+   * - ``csr_*``
+     - cclk
+     - 2,750
+
+``memN_clk_ack`` and the resets are asynchronous and enter synchronizers.
+Their wires are bounded to one engine cycle (acknowledges) or 888 ps (resets)
+without a hold check. ``csr_wdata[31:6]`` is not read by the block.
+
+The mode SDCs state these budgets against a named register whose latency is
+nearest the mean at the slow corner. The models relate every arc to the clock
+pin (eclk ports to ``mclk_hi`` in full and ``mclk_lo`` in econ) and give, in
+their notes, the reference register and its early, late and mean latency at
+their own corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (F3 views)
+     - SS early / late / mean (ps)
+     - FF early / late / mean (ps)
+   * - eclk, full
+     - 274.1 / 318.5 / 296.5
+     - 178.9 / 210.0 / 194.5
+   * - eclk, econ
+     - 274.1 / 318.5 / 295.9
+     - 178.9 / 210.0 / 194.2
+   * - lclk
+     - 182.5 / 211.8 / 195.6
+     - 123.8 / 141.6 / 132.6
+   * - cclk
+     - 80.1 / 93.0 / 86.6
+     - 51.0 / 58.5 / 54.8
+
+To time the block through a model, place the external delays on a clock with
+this latency (early and late), and propagate the real clock to the model's
+clock pin. OpenSTA subtracts the model's clock-tree path from an ideal clock
+at the pin, which puts every input check about one insertion delay early. The
+models carry no OCV derate and one clock-to-output time, the late one, so
+their hold figures at the outputs are optimistic. On F3 the models read up to
+33 ps more lclk setup slack than the flat block's port paths at SS (20 ps at
+FF), so lclk figures from the models must not be used without margin. Their
+eclk and cclk setup figures are 25 to 52 ps pessimistic. The comparison is in
+the run record of the F3 views.
+
+Mode change
+-----------
+
+Firmware changes the mode once after memory training:
+
+#. Pause searches and wait until the link has no request outstanding. Inserts
+   in flight and kick chains may go on, and the stash and lock state stay
+   live.
+#. Write MODE (SEL 1 for full, 0 for econ). LAT_FULL or LAT_ECON must already
+   hold the memory latency of the new mode, since the value at the MODE write
+   is the one loaded.
+#. The engine stops starting passes, lets waiting writes go out, and when it
+   is idle drives the new select on all four ``memN_clk_sel``. The selector
+   then moves eclk, which stays low for 7.8 ns from full to econ and 7.5 ns
+   back (10.0 and 9.7 ns when a synchronizer resolves late).
+#. Each controller switches its own clock mux and returns the source it runs
+   on on ``memN_clk_ack``. The engine resumes only when all four acknowledges
+   and the selector's enables equal the new select.
+#. Poll STATUS until CHANGE_BUSY reads 0, then resume searches. ACTIVE_SEL and
+   ACTIVE_LAT then show the new mode.
+
+No command reaches a controller that still runs on the old clock. A second
+MODE write during a change is taken after the change ends.
 
 Resets
 ------
 
-``erst_n``, ``lrst_n`` and ``crst_n`` are asserted asynchronously and released
-inside the block. Their minimum lengths are 10 ns, 10 ns and 40 ns. The
-power-up reset is ``erst_n`` and ``crst_n`` together. The system clears the
-bucket memories through the controllers after power-up and after an engine
-reset, since the block does not.
+Each reset is asserted asynchronously and released through a synchronizer in
+every clock it reaches. No port accepts a transfer while the logic behind it is
+in reset.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
 
-``test_mode`` is static during scan test. The 16 scan chains run from
-``scan_in[i]`` to ``scan_out[i]`` on ``tclk`` with ``scan_en`` high, each of 901
-or 902 flops. ASAP7's scan flop has only an inverted output, so a chain
-inverts its data once for every flop. Both are constrained in the shift SDC.
+   * - Reset
+     - Minimum
+     - Effect when asserted alone
+   * - ``erst_n``
+     - 10 ns
+     - Engine pipeline, lock table, insert queue, retry register, both FIFOs,
+       counters and overflow registers. The stash is cleared after release
+       (256 cycles, INIT_BUSY). The selector, MODE, the latency registers and
+       the active mode are kept.
+   * - ``lrst_n``
+     - 10 ns
+     - Both FIFOs and the link-side registers. Passes that committed finish
+       their table updates without responses, and ``lnk_req_ready`` stays 0
+       until they have left the pipeline.
+   * - ``crst_n``
+     - 40 ns
+     - Control port, MODE, LAT_FULL and LAT_ECON. The engine keeps running in
+       its active mode.
+   * - ``erst_n`` and ``crst_n``
+     - 40 ns
+     - The power-up reset: everything above, and eclk returns to ``mclk_lo``
+       (econ, latency 12).
+
+The minimum lengths are eight cycles of the slowest clock that a reset reaches
+in functional mode. The block does not clear the bucket memories, so the
+system clears them through the controllers after power-up and after an
+``erst_n``.
 
 Power
 -----
 
-The supplies are VDD and VSS. The block's pins are its M9 straps, 1.6 um wide
-every 10.8 um for each net, running north-south over the whole block. Below
-them lie M8 straps of 0.6 um every 5.4 um a net, M5 straps of 0.12 um every
-10.8 um a net down to the M1 and M2 rails, and M5 straps every 1.2 um a net
-over each macro. The top level must feed every M9 strap from its own grid and
-share the drop limit between the levels, since their drops add. The
-requirements estimate 2 mW for each macro at 1066 MHz. Sign-off's activity
-gives the FIFO macros up to 8 mW and the others 3 to 7 mW, and the grid is
-judged with those figures.
+The supplies are VDD and VSS, on M9 straps 1.6 um wide every 10.8 um for each
+net that run north-south over the whole block. The chip grid must reach every
+M9 strap. The block's static IR drop limit is 3% of the supply at this level,
+and the chip's drop adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run S3, F3)
+     - Value
+   * - IR drop, VDD
+     - 1.99% (13.9 mV)
+   * - IR drop, VSS
+     - 2.92% (20.4 mV), at cells beside the ingress FIFO macros
+   * - Power at the sustained-search workload, full, TT
+     - 119.2 mW, of which macros 83.8 mW and clock 10.0 mW
+   * - Standard-cell power, searching and idle (link idle, full, TT)
+     - 45.9 mW and 3.7 mW (8.1%)
+
+The requirements assume 2 mW a macro at 1066 MHz. Sign-off's activity gives
+the macros more (up to 8 mW for a FIFO macro), and the IR figures above use
+those. Every macro figure is an estimate, since the macros' Liberty is typical
+only.
+
+Test
+----
+
+``test_mode`` is static during scan test. With ``test_mode`` at 1, ``tclk``
+clocks every register, the clock gates are open and the reset synchronizers
+are bypassed. ``scan_en`` at 1 shifts the chains, and it is held at 0 in the
+functional modes.
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 14,429 scan flops in
+chains of 901 or 902 (run S3). ASAP7's scan flop has only an inverted output,
+so a chain inverts its data once for every flop. In shift mode the tester
+drives and samples every port on ``tclk`` with 2 ns of external delay from the
+mean arrival.
+
+Known limits
+------------
+
+- Full search rate needs a memory latency of 18 cycles or less. Above that
+  the rate is about f(eclk) x 32 / (L + 14).
+- The block is not signed off (run S3): full-mode setup -2.9 ps on 2
+  endpoints, eclk skew 93.1 ps at SS against 80 ps, clock-pin slew at TT and
+  SE-pin slew at the clock gates are open.
+- The macro models are typical only, so timing through them, macro power and
+  IR drop are estimates.
+- The models and the mode SDCs were written and read back on the F3 layout,
+  not on a signed-off database.
+- Not run: timing of the block inside a chip netlist, and any corner other
+  than SS, TT and FF at sign-off and SS and FF for the views.

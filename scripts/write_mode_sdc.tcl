@@ -1,6 +1,6 @@
 source flow/config.tcl
 source flow/timing.tcl
-set_thread_count 4
+set_thread_count 1
 set mode $::env(VIEW_MODE)
 
 # Read on the final layout at the slow corner and written out whole, so the copy
