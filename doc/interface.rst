@@ -559,7 +559,9 @@ reset, including the far side of a FIFO.
    * - ``crst_n``
      - 40 ns
      - Clears the control port and MODE, LAT_FULL and LAT_ECON to their
-       reset values. An access in progress is dropped. The engine keeps
+       reset values. An access in progress is dropped, except a MODE write
+       whose ``csr_ack`` has risen before ``crst_n`` falls: its mode change
+       is carried out with the select and latency it took. The engine keeps
        running in its active mode with its active latency; ACTIVE_SEL and
        ACTIVE_LAT are kept.
    * - ``erst_n`` and ``crst_n`` together

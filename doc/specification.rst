@@ -602,6 +602,23 @@ control port waits for that before it takes an access. A reset that falls in
 the eclk gap of a clock switch needs no more, since the eclk domain is released
 only by eclk edges after the gap.
 
+A control reset that falls just after a MODE write has been acknowledged does
+not stop the change. ``csr_ack`` and ``mode_req`` rise at the same cclk edge,
+and the reset clears ``mode_req``, with the select and latency held beside it,
+only at the next cclk edge, so they stand for at least one cclk period (5 ns).
+The eclk side takes the request at the third eclk edge after it rises at the
+latest, 3 x 1.25 = 3.75 ns in econ and 2.8 ns in full. A first stage that
+resolves late does not lengthen this, since it can only do so for a request
+that arrives at an edge. The change then ends with the select and latency of
+the write, as for a reset later in the change, while MODE, LAT_FULL and
+LAT_ECON return to their reset values. A reset that falls before the edge
+that would raise ``csr_ack`` drops the write, and the mode stays. The host
+therefore needs no wait between ``csr_ack`` and ``crst_n``, and the reset
+keeps its minimum of 40 ns. The margin of 1.25 ns holds while the cclk period
+exceeds three eclk periods of econ. The reset run asserts ``crst_n`` 1 ps
+after ``csr_ack`` rises in 16 changes, and the 8 from econ come at cclk phases
+stepped by 0.16 ns across an ``mclk_lo`` period.
+
 Modes
 -----
 

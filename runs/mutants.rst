@@ -64,3 +64,90 @@ idle gate check of ``tests/run_eclk_pulse.sh``, which the mutant check does
 not run: sign-off's design check refuses a bench that names signals inside
 the design. The remaining survivors change test-mode muxes, the key buffer's
 write edge, an idle egress RAM read in reset and one lock-gate enable term.
+
+Survivors and their tests
+-------------------------
+
+We went through the seven survivors of the run above (four over all modules,
+three in control logic) with a test for each where a short run can show it.
+Where only the project's own checks can see a change, because sign-off's
+bench may not name signals inside the design, we applied the survivor's
+change to a copy of the RTL and ran every bench run through
+``tests/eclk_pulse_check.sv`` on that copy, once, to see the check fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Test or reason
+   * - 18
+     - engine reset bypass inverted in test mode
+     - Caught by the reset run. With ``test_mode`` high and ``crst_n`` high,
+       STATUS must show INIT_BUSY while ``erst_n`` is low, also after 300
+       tclk cycles, and INIT_BUSY clear 300 tclk cycles after it rises. The
+       copy failed test=reset,seed=6 and seed=11 with "in test mode with
+       erst_n low: STATUS 0x00001001, INIT_BUSY clear".
+   * - 5
+     - insert gate's test pin stuck at 1
+     - Power only, no port sees it. The idle gate check counts gated clock
+       edges in idle stretches. The copy failed it in all ten runs (first
+       "clk_insert rises 81 eclk cycles into an idle engine, limit 80"), with
+       every bench run passing.
+   * - 99
+     - insert gate's enable stuck at 1
+     - As mutant 5, failed by the idle gate check in all ten runs.
+   * - 97
+     - ``s1_valid`` dropped from the lock gate's enable
+     - No test. The gate then opens one cycle later for a lone pass, and the
+       only capture it loses, at the end of stage 2, loads zeros unless a
+       bucket or stash set is reserved, when ``entry_busy`` holds the gate
+       open anyway. It removes edges, so the idle gate check cannot see it,
+       and the copy passed every run and check.
+   * - 22
+     - tclk inverted into the ``mclk_hi`` side mux
+     - No functional run reaches it. In test mode the three flops behind the
+       side mux take tclk's other edge, and ``test_mode`` holds the enable
+       that they feed at 0, so nothing leaves them until test mode ends, when
+       they hold static values. Scan shift is checked on the netlist.
+   * - 24
+     - key buffer write on the falling edge of ``clk_issue``
+     - No test. The write moves half a cycle earlier with the same address
+       and data, which are registered on the rising edge, and the read of a
+       slot comes L cycles after its write, at least 8.
+   * - 104
+     - egress RAM read enabled during a link-side reset
+     - No test. ``read_pending`` and the prefetch are held in reset, so the
+       data of such a read is never used, and the response register loads
+       only from a read issued after reset. Sign-off sets such a change aside
+       as an unused read when its analysis finishes in time.
+
+The copy runs used Verilator with the kit's cell models, as
+``tests/run_eclk_pulse.sh`` does. The copies for mutants 22, 24 and 104 also
+passed every run, the pulse check, the idle gate check and the selector
+synchronizer check, as their reasons predict.
+
+The control reset at the MODE acknowledge (see Resets in the HLE
+specification) was checked the same way on a copy whose ``mode_req``
+synchronizer has four stages, which takes the request 6.25 ns after it rises
+in econ. Both reset runs failed on it ("STATUS 0x00000c00 with CHANGE_BUSY
+clear after the MODE write, expected select 1 latency 20"), and every other
+run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - ``signoff run ... --only lock,design,bench,mutants``, commit d10bfc9
+     - 26 of 30
+     - 17 of 20
+   * - the same, with the test-mode reset and MODE acknowledge cases
+     - 27 of 30
+     - 17 of 20
+
+The second run passed lock, design and bench (ten runs) and drew the same
+mutants. Mutant 18 is now caught by test=reset,seed=6. Coverage was not run
+with these changes.

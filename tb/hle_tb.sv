@@ -156,7 +156,7 @@ module hle_tb;
   int errors = 0;
   bit checking = 1'b0;
   bit drop_mode = 1'b0;
-  real run_limit_ns = 60000.0;
+  real run_limit_ns = 80000.0;
 
   function automatic void fail(input string text);
     errors++;
@@ -244,10 +244,21 @@ module hle_tb;
     forever #(lclk_period / 2.0) lclk = ~lclk;
   end
 
+  // cclk_slip_ns lengthens one high phase of cclk. At their nominal periods cclk
+  // and mclk_lo keep one phase relation, so a test steps it to move that relation.
+  real cclk_slip_ns = 0.0;
+
   initial begin
     wait (clocks_running);
     #(clock_phase[3]);
-    forever #(cclk_period / 2.0) cclk = ~cclk;
+    forever begin
+      #(cclk_period / 2.0);
+      if (cclk && cclk_slip_ns > 0.0) begin
+        #(cclk_slip_ns);
+        cclk_slip_ns = 0.0;
+      end
+      cclk = ~cclk;
+    end
   end
 
   initial begin
@@ -552,10 +563,12 @@ module hle_tb;
   // return to their reset values. The reset comes either soon after the MODE
   // write is acknowledged (drain) or just after the engine drives the new select
   // to the controllers (switch), and it must find the controllers still on the old
-  // select, which shows that the change was busy.
+  // select, which shows that the change was busy. With at_ack the reset falls
+  // 1 ps after csr_ack rises, so the control port holds mode_req with its select
+  // and latency for exactly one cclk period.
   int control_reset_changes = 0;
 
-  task automatic change_mode_control_reset(input int sel, input bit at_switch);
+  task automatic change_mode_control_reset(input int sel, input bit at_switch, input bit at_ack = 1'b0);
     int new_lat;
     int waited;
     logic [31:0] value;
@@ -566,7 +579,9 @@ module hle_tb;
       csr_write_reg(REG_MODE, sel);
       begin
         wait (csr_ack === 1'b1);
-        if (at_switch) begin
+        if (at_ack) begin
+          #(0.001);
+        end else if (at_switch) begin
           waited = 0;
           while (mem_clk_sel != {4{sel[0]}} && waited < 2000) begin
             @(posedge mclk_lo);
@@ -2186,6 +2201,29 @@ module hle_tb;
     end
     wait_status(1, 16, "after engine resets at the end of a change");
 
+    // control reset at the acknowledge of a MODE write
+    // The reset clears the request one cclk period after it rises, and eclk must
+    // have taken it by then. Changes from econ, where eclk is slowest, come at
+    // cclk phases stepped by 0.16 ns across an mclk_lo period.
+    for (int step = 0; step < 16; step++) begin
+      int sel;
+      sel = active_sel == 0 ? 1 : 0;
+      set_latency(sel != 0, sel != 0 ? 20 : 14);
+      if (sel != 0) begin
+        cclk_slip_ns = 0.16;
+        repeat (2) @(posedge cclk);
+      end
+      random_requests(10, 30, 10, 10);
+      change_mode_control_reset(sel, 1'b0, 1'b1);
+      key = random_key();
+      key_pool.push_back(key);
+      send(OP_INSERT, key, random_result());
+      send(OP_SEARCH, key);
+      wait_idle("first access after a control reset at a MODE acknowledge");
+    end
+    set_latency(1'b1, 16);
+    change_mode(1);
+
     // scan test mode under reset, then a power-up reset
     wait_idle("before test mode");
     checking = 1'b0;
@@ -2199,6 +2237,24 @@ module hle_tb;
       fail($sformatf("in test mode under reset: lnk_req_ready %b lnk_rsp_valid %b csr_ack %b cmd_valid %b",
                      lnk_req_ready, lnk_rsp_valid, csr_ack, mem_cmd_valid));
     end
+
+    // In test mode each reset pin acts directly. With crst_n high the control
+    // port answers on tclk, and INIT_BUSY shows the engine reset: set while
+    // erst_n is low, also after the 256 cycles of a stash clear, and cleared
+    // once they have passed after erst_n rises.
+    crst_n = 1'b1;
+    repeat (300) @(posedge tclk);
+    csr_read_reg(REG_STATUS, value);
+    if (value[2] !== 1'b1) begin
+      fail($sformatf("in test mode with erst_n low: STATUS 0x%08h, INIT_BUSY clear", value));
+    end
+    erst_n = 1'b1;
+    repeat (300) @(posedge tclk);
+    csr_read_reg(REG_STATUS, value);
+    if (value[2] !== 1'b0) begin
+      fail($sformatf("in test mode 300 tclk cycles after erst_n rose: STATUS 0x%08h, INIT_BUSY set", value));
+    end
+    note($sformatf("test mode: STATUS 0x%08h after the engine reset and stash clear", value));
     erst_n = 1'b1;
     lrst_n = 1'b1;
     crst_n = 1'b1;

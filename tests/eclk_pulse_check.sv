@@ -1,18 +1,47 @@
 `timescale 1ns/1ps
 
+// The routed netlist keeps the clock nets of the root cells under these names.
+`ifdef HLE_NETLIST
+`define HLE_SELECTED_CLK selected_clk_net
+`define HLE_ECLK hle_tb.dut.eclk
+`define HLE_CLK_ISSUE hle_tb.dut.clk_issue
+`define HLE_CLK_COMPARE hle_tb.dut.clk_compare
+`define HLE_CLK_LOCK hle_tb.dut.clk_lock
+`define HLE_CLK_INSERT hle_tb.dut.clk_insert
+`define HLE_ENABLE_ISSUE hle_tb.dut.\u_clocks.u_issue_gate.gate_enable
+`define HLE_ENABLE_COMPARE hle_tb.dut.\u_clocks.u_compare_gate.gate_enable
+`define HLE_ENABLE_LOCK hle_tb.dut.\u_clocks.u_lock_gate.gate_enable
+`define HLE_ENABLE_INSERT hle_tb.dut.\u_clocks.u_insert_gate.gate_enable
+`else
+`define HLE_SELECTED_CLK hle_tb.dut.u_clocks.selected_clk
+`define HLE_ECLK hle_tb.dut.u_clocks.eclk
+`define HLE_CLK_ISSUE hle_tb.dut.u_clocks.clk_issue
+`define HLE_CLK_COMPARE hle_tb.dut.u_clocks.clk_compare
+`define HLE_CLK_LOCK hle_tb.dut.u_clocks.clk_lock
+`define HLE_CLK_INSERT hle_tb.dut.u_clocks.clk_insert
+`define HLE_ENABLE_ISSUE hle_tb.dut.u_clocks.u_issue_gate.gate_enable
+`define HLE_ENABLE_COMPARE hle_tb.dut.u_clocks.u_compare_gate.gate_enable
+`define HLE_ENABLE_LOCK hle_tb.dut.u_clocks.u_lock_gate.gate_enable
+`define HLE_ENABLE_INSERT hle_tb.dut.u_clocks.u_insert_gate.gate_enable
+`endif
+
 module hle_eclk_pulse_check;
 
   localparam int BRANCHES = 6;
 
   hle_tb hle_tb ();
 
+`ifdef HLE_NETLIST
+  wire selected_clk_net = hle_tb.dut.\u_clocks.selected_clk ;
+`endif
+
   // CLOCKS UNDER WATCH
-  wire [BRANCHES-1:0] branch = {hle_tb.dut.u_clocks.clk_insert,
-                                hle_tb.dut.u_clocks.clk_lock,
-                                hle_tb.dut.u_clocks.clk_compare,
-                                hle_tb.dut.u_clocks.clk_issue,
-                                hle_tb.dut.u_clocks.eclk,
-                                hle_tb.dut.u_clocks.selected_clk};
+  wire [BRANCHES-1:0] branch = {`HLE_CLK_INSERT,
+                                `HLE_CLK_LOCK,
+                                `HLE_CLK_COMPARE,
+                                `HLE_CLK_ISSUE,
+                                `HLE_ECLK,
+                                `HLE_SELECTED_CLK};
 
   string names [BRANCHES] = '{"selected_clk", "eclk", "clk_issue", "clk_compare", "clk_lock", "clk_insert"};
 
@@ -73,11 +102,11 @@ module hle_eclk_pulse_check;
   initial begin
     if (glitch_ns > 0.0) begin
       #(glitch_ns);
-      @(negedge hle_tb.dut.u_clocks.selected_clk);
+      @(negedge `HLE_SELECTED_CLK);
       #(0.1);
-      force hle_tb.dut.u_clocks.clk_issue = 1'b1;
+      force `HLE_CLK_ISSUE = 1'b1;
       #(0.2);
-      release hle_tb.dut.u_clocks.clk_issue;
+      release `HLE_CLK_ISSUE;
       $display("note %0.3f ns: forced a 0.2 ns pulse on clk_issue", $realtime);
     end
   end
@@ -95,10 +124,10 @@ module hle_eclk_pulse_check;
   // 3L + 32 idle cycles on.
   localparam int GATES = 4;
 
-  wire [GATES-1:0] gated = {hle_tb.dut.u_clocks.clk_insert,
-                            hle_tb.dut.u_clocks.clk_lock,
-                            hle_tb.dut.u_clocks.clk_compare,
-                            hle_tb.dut.u_clocks.clk_issue};
+  wire [GATES-1:0] gated = {`HLE_CLK_INSERT,
+                            `HLE_CLK_LOCK,
+                            `HLE_CLK_COMPARE,
+                            `HLE_CLK_ISSUE};
 
   string gate_names [GATES] = '{"clk_issue", "clk_compare", "clk_lock", "clk_insert"};
 
@@ -144,7 +173,7 @@ module hle_eclk_pulse_check;
     end
   end
 
-  always @(posedge hle_tb.dut.u_clocks.eclk) begin
+  always @(posedge `HLE_ECLK) begin
     if (engine_active()) begin
       if (idle_needed > 0 && idle_cycles > idle_needed) begin
         judged_windows++;
@@ -189,13 +218,13 @@ module hle_eclk_pulse_check;
   // A gate held open shows that the idle check catches one.
   initial begin
     if (gate_force == "insert") begin
-      force hle_tb.dut.u_clocks.u_insert_gate.gate_enable = 1'b1;
+      force `HLE_ENABLE_INSERT = 1'b1;
     end else if (gate_force == "lock") begin
-      force hle_tb.dut.u_clocks.u_lock_gate.gate_enable = 1'b1;
+      force `HLE_ENABLE_LOCK = 1'b1;
     end else if (gate_force == "issue") begin
-      force hle_tb.dut.u_clocks.u_issue_gate.gate_enable = 1'b1;
+      force `HLE_ENABLE_ISSUE = 1'b1;
     end else if (gate_force == "compare") begin
-      force hle_tb.dut.u_clocks.u_compare_gate.gate_enable = 1'b1;
+      force `HLE_ENABLE_COMPARE = 1'b1;
     end
   end
 
@@ -213,6 +242,132 @@ module hle_eclk_pulse_check;
                judged_windows, reopen_checked);
     end
   end
+
+  // SELECTOR ENABLE SYNCHRONIZER
+  // The constraints waive the hold check from the running source into eclk. Its
+  // one path is the running source's enable (high_on in full, low_on in econ)
+  // into the mode control's first synchronizer stage, which can then take a
+  // falling enable at the old source's last edge, one eclk edge early. That is
+  // safe only while every enable change is held for three eclk edges, reaches
+  // the synchronizer output once, one or two edges later, and a change ends on
+  // enables that have stood for both stages. Values are taken at the falling
+  // edge of eclk, when both clocks of the crossing have settled.
+  // The check reads RTL registers, so it runs on the RTL alone.
+`ifndef HLE_NETLIST
+  wire [1:0] selector_enable = {hle_tb.dut.u_clocks.high_on, hle_tb.dut.u_clocks.low_on};
+  wire [1:0] selector_seen = {hle_tb.dut.u_mode_ctrl.high_on_sync, hle_tb.dut.u_mode_ctrl.low_on_sync};
+
+  string selector_names [2] = '{"low_on", "high_on"};
+
+  real selector_force_ns = 0.0;
+  bit selector_started = 1'b0;
+  logic [1:0] enable_before [2];             // one and two edges back
+  logic [1:0] seen_before;
+  int enable_held [2] = '{0, 0};             // eclk edges since the last change
+  longint enable_changes [2] = '{0, 0};
+  longint seen_changes [2] = '{0, 0};
+  int selector_violations = 0;
+  int changes_ended = 0;
+
+  initial begin
+    void'($value$plusargs("selector_force_ns=%f", selector_force_ns));
+  end
+
+  function automatic void selector_fail(input string text);
+    selector_violations++;
+    if (selector_violations <= 20) begin
+      $display("SELECTOR SYNC FAIL at %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  always @(negedge hle_tb.dut.u_mode_ctrl.clk) begin
+    if (!watching || hle_tb.test_mode) begin
+      selector_started = 1'b0;
+    end else if (!selector_started) begin
+      // At the start and after test mode a change may be in flight.
+      selector_started = 1'b1;
+      enable_before[0] = selector_enable;
+      enable_before[1] = selector_seen;
+      seen_before = selector_seen;
+      enable_held = '{3, 3};
+      for (int b = 0; b < 2; b++) begin
+        if (selector_enable[b] != selector_seen[b]) begin
+          enable_changes[b]++;
+        end
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (selector_enable[b] != enable_before[0][b]) begin
+          enable_changes[b]++;
+          if (enable_held[b] < 3) begin
+            selector_fail($sformatf("%s changed after %0d eclk edges, fewer than the three that the synchronizer needs",
+                                    selector_names[b], enable_held[b]));
+          end
+          enable_held[b] = 1;
+        end else if (enable_held[b] < 1000) begin
+          enable_held[b]++;
+        end
+        if (selector_seen[b] != seen_before[b]) begin
+          seen_changes[b]++;
+          if (seen_changes[b] > enable_changes[b]) begin
+            selector_fail($sformatf("synchronized %s changed %0d times for %0d changes of its source",
+                                    selector_names[b], seen_changes[b], enable_changes[b]));
+          end
+        end
+        if (selector_seen[b] != enable_before[0][b] && selector_seen[b] != enable_before[1][b]) begin
+          selector_fail($sformatf("synchronized %s is %b, its source was %b and %b one and two eclk edges before",
+                                  selector_names[b], selector_seen[b], enable_before[0][b], enable_before[1][b]));
+        end
+      end
+      enable_before[1] = enable_before[0];
+      enable_before[0] = selector_enable;
+      seen_before = selector_seen;
+    end
+  end
+
+  // A change ends when issue_stop falls outside reset, and then both enables must
+  // have stood for the two stages.
+  logic issue_stop_before = 1'b0;
+
+  always @(negedge hle_tb.dut.u_mode_ctrl.clk) begin
+    if (selector_started && issue_stop_before && !hle_tb.dut.u_mode_ctrl.issue_stop
+        && !hle_tb.dut.u_mode_ctrl.rst) begin
+      changes_ended++;
+      for (int b = 0; b < 2; b++) begin
+        if (enable_held[b] < 2) begin
+          selector_fail($sformatf("a mode change ended %0d eclk edges after %s changed", enable_held[b],
+                                  selector_names[b]));
+        end
+      end
+    end
+    issue_stop_before = hle_tb.dut.u_mode_ctrl.issue_stop;
+  end
+
+  // One forced extra pulse at the synchronizer output shows that the check catches one.
+  initial begin
+    if (selector_force_ns > 0.0) begin
+      #(selector_force_ns);
+      @(posedge hle_tb.dut.u_mode_ctrl.clk);
+      #(0.1);
+      force hle_tb.dut.u_mode_ctrl.high_on_sync = !hle_tb.dut.u_mode_ctrl.high_on_sync;
+      @(posedge hle_tb.dut.u_mode_ctrl.clk);
+      #(0.1);
+      release hle_tb.dut.u_mode_ctrl.high_on_sync;
+      $display("note %0.3f ns: forced one eclk cycle of the other value on the synchronized high_on", $realtime);
+    end
+  end
+
+  final begin
+    if (enable_changes[0] + enable_changes[1] == 0 && hle_tb.test_name == "switch") begin
+      $display("SELECTOR SYNC FAIL: the switch run changed no selector enable");
+    end else if (selector_violations != 0) begin
+      $display("SELECTOR SYNC FAIL: %0d violations", selector_violations);
+    end else begin
+      $display("SELECTOR SYNC PASS: %0d high_on and %0d low_on changes, each seen once, %0d mode changes ended",
+               enable_changes[1], enable_changes[0], changes_ended);
+    end
+  end
+`endif
 
   // RESULT
   final begin

@@ -50,8 +50,10 @@ check() {
   local bench=$(result_of $name BENCH)
   local pulse=$(result_of $name "ECLK PULSE")
   local gate=$(result_of $name "GATE IDLE")
-  echo "$name: $bench; $pulse; $gate"
-  if [[ "$pulse" != "ECLK PULSE PASS"* || "$gate" != "GATE IDLE PASS"* || "$bench" != "BENCH PASS" ]]; then
+  local selector=$(result_of $name "SELECTOR SYNC")
+  echo "$name: $bench; $pulse; $gate; $selector"
+  if [[ "$pulse" != "ECLK PULSE PASS"* || "$gate" != "GATE IDLE PASS"* || "$selector" != "SELECTOR SYNC PASS"*
+        || "$bench" != "BENCH PASS" ]]; then
     failed=1
   fi
   reopened=$((reopened + $(echo "$gate" | sed -n 's/.* \([0-9]*\) reopenings.*/\1/p' | grep . || echo 0)))
@@ -99,6 +101,14 @@ result=$(result_of limit "ECLK PULSE")
 echo "limit 0.480 ns, above the mclk_hi half period: $result"
 if [[ "$result" != "ECLK PULSE FAIL"* ]]; then
   echo "a limit above the mclk_hi half period was not caught"
+  failed=1
+fi
+
+run selector +verilator+seed+7 +test=switch +seed=7 +selector_force_ns=3000
+result=$(result_of selector "SELECTOR SYNC")
+echo "forced pulse on the synchronized high_on: $result"
+if [[ "$result" != "SELECTOR SYNC FAIL"* ]]; then
+  echo "the forced pulse on the synchronized high_on was not caught"
   failed=1
 fi
 

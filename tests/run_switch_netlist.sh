@@ -1,0 +1,81 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+netlist=${SWITCH_NETLIST:-build/tests_switch/hle.v}
+out=${SWITCH_OUT:-build/tests_switch}
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p $out/cells
+
+if [ ! -s $netlist ]; then
+  echo "SWITCH NETLIST FAIL: no netlist $netlist"
+  exit 1
+fi
+
+# KIT CELL MODELS
+# The kit ships RVT models only, and the netlist takes LVT and SLVT cells, so
+# the run-time copies take both names. Verilator reads no SDF and no specify
+# block, so the run is zero-delay.
+for vt in L SL; do
+  for group in SEQ SIMPLE INVBUF AO OA; do
+    for file in $cells/asap7sc7p5t_${group}_RVT_*.v; do
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" $file > $out/cells/$(basename $file | sed "s/RVT/${vt}VT/")
+    done
+  done
+done
+if [ ! -s $out/cells/asap7sc7p5t_SEQ_SLVT_TT_220101.v ]; then
+  echo "SWITCH NETLIST FAIL: no kit cell models in $cells"
+  exit 1
+fi
+
+# BUILD
+# The bench and the macro models are those of the RTL runs, and the pulse
+# check watches the root clock nets of the netlist.
+bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DHLE_NETLIST \
+  --top-module hle_eclk_pulse_check --Mdir $out/obj -o check \
+  $out/cells/*.v $netlist $bench tests/eclk_pulse_check.sv > $out/build.log 2>&1
+if [ ! -x $out/obj/check ]; then
+  echo "SWITCH NETLIST FAIL: build failed, see $out/build.log"
+  exit 1
+fi
+
+failed=0
+
+result_of() {
+  grep -E "^$2 (PASS|FAIL)" $out/$1.log | tail -1
+}
+
+# SWITCH RUNS
+# Ten changes each way per run, at random phase with inserts in flight, from
+# zeros and from a random start.
+for seed in 7 21 22 23 24; do
+  for start in 0 2; do
+    name=switch_seed${seed}_start${start}
+    timeout 1800 $out/obj/check +verilator+seed+$seed +verilator+rand+reset+$start +test=switch +seed=$seed \
+      > $out/$name.log 2>&1
+    bench=$(result_of $name BENCH)
+    pulse=$(result_of $name "ECLK PULSE")
+    gate=$(result_of $name "GATE IDLE")
+    echo "$name: $bench; $pulse; $gate"
+    if [[ "$bench" != "BENCH PASS" || "$pulse" != "ECLK PULSE PASS"* || "$gate" != "GATE IDLE PASS"* ]]; then
+      failed=1
+    fi
+  done
+done
+
+# BAD INPUT, MUST FAIL
+timeout 1800 $out/obj/check +verilator+seed+7 +test=switch +seed=7 +pulse_glitch_ns=3000 > $out/glitch.log 2>&1
+result=$(result_of glitch "ECLK PULSE")
+echo "forced glitch: $result"
+if [[ "$result" != "ECLK PULSE FAIL"* ]]; then
+  echo "the forced glitch was not caught"
+  failed=1
+fi
+
+if [ $failed != 0 ]; then
+  echo "SWITCH NETLIST FAIL"
+  exit 1
+fi
+echo "SWITCH NETLIST PASS (zero-delay)"
