@@ -168,13 +168,20 @@ gds:
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	@grep -E 'ERROR|WARNING' $(FLOW_BUILD)/logs/gds.log | head -5 || true
 
-# Pictures of the placed and the routed layout
+# Pictures of the routed layout and of the eclk tree, from the final database
+PICTURE_DIR ?= $(CURDIR)/build/pictures
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x256 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
 images:
-	STAGE=place $(OPENROAD_REPORT) -exit flow/image.tcl > $(FLOW_BUILD)/logs/image.log 2>&1
-	$(KLAYOUT) -zz -rd layout=$(FLOW_BUILD)/reports/layout_place.def -rd tech=$(FINAL_DIR)/klayout.lyt \
-	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$(FLOW_BUILD)/reports/layout_place.png -r scripts/layout_image.py
-	$(KLAYOUT) -zz -rd layout=$(FINAL_DIR)/hle.gds -rd tech=$(FINAL_DIR)/klayout.lyt \
-	  -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$(FLOW_BUILD)/reports/layout_final.png -r scripts/layout_image.py
+	@mkdir -p $(PICTURE_DIR)
+	IMAGE_DB=$(FINAL_DIR)/hle.odb IMAGE_TREE=$(PICTURE_DIR)/eclk_tree.txt $(OPENROAD_REPORT) -exit flow/image.tcl \
+	  > $(PICTURE_DIR)/image.log 2>&1 || { tail -20 $(PICTURE_DIR)/image.log; exit 1; }
+	$(KLAYOUT) -zz -rd routed_def=$(FINAL_DIR)/hle.def -rd lefs="$(PICTURE_LEFS)" -rd image=$(PICTURE_DIR)/layout_final.png \
+	  -r scripts/layout_image.py > $(PICTURE_DIR)/layout_image.log 2>&1 || { tail -20 $(PICTURE_DIR)/layout_image.log; exit 1; }
+	$(KLAYOUT) -zz -rd tree=$(PICTURE_DIR)/eclk_tree.txt -rd image=$(PICTURE_DIR)/clock_tree.png \
+	  -r scripts/clock_tree_image.py > $(PICTURE_DIR)/clock_tree_image.log 2>&1 || { tail -20 $(PICTURE_DIR)/clock_tree_image.log; exit 1; }
+	@grep -h '^layout_image:\|^clock_tree_image:' $(PICTURE_DIR)/layout_image.log $(PICTURE_DIR)/clock_tree_image.log
 
 # Timing of any saved stage: make reports STAGE=grt
 reports:
