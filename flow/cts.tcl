@@ -525,6 +525,65 @@ foreach root $eclk_roots {
 set leaf_skew_target_ps 50
 balance_points $leaf_nets $leaf_skew_target_ps
 
+# EARLY REGISTERS
+# Registers that share a net with clock gates or balance buffers come one
+# gate ahead of their neighbours, and a net's balance buffers cannot move them
+# without passing the neighbours (moved[112] on F4's first tree, 17 ps ahead of
+# every other register of eclk). Such registers alone get buffers of their own.
+proc delay_early_registers {target} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] eclk]
+  set arrival {}
+  set latest 0
+  dict for {pin corners} $latencies {
+    set latency [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    dict set arrival [get_full_name $pin] $latency
+    set latest [expr {max($latest, $latency)}]
+  }
+  set delayed 0
+  foreach root $::eclk_roots {
+    foreach net [tree_nets [$block findNet $root]] {
+      set name [$net getName]
+      set pins {}
+      set values {}
+      foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        if {[dict exists $arrival [get_full_name $pin]]} {
+          lappend pins $pin
+          lappend values [dict get $arrival [get_full_name $pin]]
+        }
+      }
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set earliest [tcl::mathfunc::min {*}$values]
+      set last [tcl::mathfunc::max {*}$values]
+      set wanted [expr {min($latest - $last, $latest - $target - $earliest)}]
+      set count [expr {max(0, int(round($wanted / $::balance_buffer_ps)))}]
+      if {$count == 0} {
+        continue
+      }
+      incr delayed [llength $pins]
+      puts [format "cts: %d registers on %s at %.1f to %.1f ps, latest of eclk %.1f ps, %d buffers" \
+        [llength $pins] $name $earliest $last $latest $count]
+      set xs 0
+      set ys 0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr xs $x
+        incr ys $y
+      }
+      set location [list [expr {$xs / [llength $pins] / 1000.0}] [expr {$ys / [llength $pins] / 1000.0}]]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $::balance_buffer -net [get_nets -of_objects [lindex $pins 0]] \
+          -load_pins $pins -location $location -buffer_name clkbal_early_${i}_$name -net_name clkbal_early_${i}_$name
+      }
+    }
+  }
+  puts "cts: $delayed early registers delayed"
+}
+delay_early_registers $eclk_skew_target_ps
+
 # TRUNK RULE
 # Trunk nets take twice the spacing on M4 to M7, against coupling. Their width
 # stays the layer's own: double-width clock wires on M4 and M5 broke the kit's
