@@ -501,6 +501,64 @@ proc balance_points {points {target 0}} {
 
 set clock_tree_built 1
 read_sdc flow/sdc/hle_full.sdc
+
+# SLOW TRUNK NETS
+# The macro buffers hung above the leaves can crowd one trunk net: seven of
+# them with eight leaf buffers on one BUFx8 over 85 x 46 um read 156 ps of slew
+# at SS. A tree net with more slew than the limit at any load gets a level of
+# buffers, one for each group of nearby loads, ahead of the balance steps. A
+# net of a few loads is left, since its slew is in the wire to them. The
+# new cells are legalized first, since a macro buffer placed at its pin moves
+# off the macro.
+detailed_placement
+estimate_parasitics -placement
+set slow_nets 0
+foreach root $root_nets {
+  foreach net [tree_nets [$block findNet $root]] {
+    set name [$net getName]
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $tree_slew_max_ps} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [split_by_location $sinks $tree_split_loads $leaf_gate_max_span]
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    incr slow_nets
+    puts [format "cts: %s %.1f ps at SS, %d loads split into %d groups" $name $worst [llength $sinks] [llength $groups]]
+    set group_count 0
+    foreach group $groups {
+      set group_name ${name}_split[incr group_count]
+      set buffer [odb::dbInst_create $block $split_master $group_name]
+      set group_net [odb::dbNet_create $block $group_name]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      set xs 0
+      set ys 0
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+        lassign [$iterm getAvgXY] found x y
+        incr xs $x
+        incr ys $y
+      }
+      $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+puts "cts: $slow_nets slow tree nets split"
+
 set subtrees {}
 foreach root $eclk_roots {
   if {[$block findNet ${root}_regs] ne "NULL"} {

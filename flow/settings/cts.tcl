@@ -37,3 +37,7 @@ set scan_tree_fanout 8                 ;# branch buffers below each branch buffe
 set scan_tree_segment 50.0             ;# um, longest wire between two cells of a tree
 set scan_tree_macro_halo 2.0           ;# um
 set scan_tree_slew_max_ps 250          ;# SS, placement parasitics, against 320 after routing
+
+# TREE SLEW
+set tree_slew_max_ps 100               ;# SS, placement parasitics, at any load of a tree net
+set tree_split_loads 8
