@@ -32,6 +32,7 @@ check-own: $(OWN_SPEF)
 	$(OWN_OPENROAD) -python -exit scripts/check_outline_pins.py $(FINAL_DB) flow/settings/floorplan.tcl \
 	  || echo outline_pins >> $(OWN_DIR)/failed
 	$(PYTHON) scripts/check_idle_power.py $(FINAL_DB) $(OWN_DIR)/power $(OWN_SPEF) || echo idle_power >> $(OWN_DIR)/failed
+	$(MAKE) switch-netlist SWITCH_DB=$(FINAL_DB) SWITCH_DIR=$(OWN_DIR)/switch || echo switch_netlist >> $(OWN_DIR)/failed
 	rm -rf $(OWN_DIR)/clocks
 	$(MAKE) -j 4 own-clock-reports || echo clock_reports >> $(OWN_DIR)/failed
 	$(PYTHON) scripts/check_clock_slew.py flow/sdc $(OWN_DIR)/clocks || echo clock_slew >> $(OWN_DIR)/failed

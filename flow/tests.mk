@@ -7,6 +7,7 @@ SWITCH_DIR ?= build/tests_switch
 switch-netlist:
 	@test -f $(SWITCH_DB) || { echo "switch-netlist: no $(SWITCH_DB), run make final first"; exit 1; }
 	@mkdir -p $(SWITCH_DIR)
-	NETLIST_DB=$(SWITCH_DB) NETLIST_OUT=$(SWITCH_DIR)/hle.v openroad -no_init -threads 4 -exit scripts/write_netlist.tcl \
+	NETLIST_DB=$(SWITCH_DB) NETLIST_OUT=$(SWITCH_DIR)/hle.v NETLIST_PHYSICAL_OUT=$(SWITCH_DIR)/hle_physical.v \
+	  openroad -no_init -threads 4 -exit scripts/write_netlist.tcl \
 	  > $(SWITCH_DIR)/netlist.log 2>&1 || { tail -20 $(SWITCH_DIR)/netlist.log; exit 1; }
 	SWITCH_NETLIST=$(SWITCH_DIR)/hle.v SWITCH_OUT=$(SWITCH_DIR) tests/run_switch_netlist.sh

@@ -23,7 +23,8 @@ def netlist_and_models(database, out, who):
         sys.exit(f"{who}: FAIL no database {database}")
     os.makedirs(out, exist_ok=True)
     netlist = os.path.join(out, "hle.v")
-    env = dict(os.environ, NETLIST_DB=database, NETLIST_OUT=netlist)
+    env = dict(os.environ, NETLIST_DB=database, NETLIST_OUT=netlist,
+               NETLIST_PHYSICAL_OUT=os.path.join(out, "hle_physical.v"))
     if os.path.exists(netlist):
         os.remove(netlist)
     code, text = run(OPENROAD + ["-exit", "scripts/write_netlist.tcl"], os.path.join(out, "netlist.log"), env)

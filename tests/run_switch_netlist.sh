@@ -4,27 +4,21 @@ cd "$(dirname "$0")/.."
 
 netlist=${SWITCH_NETLIST:-build/tests_switch/hle.v}
 out=${SWITCH_OUT:-build/tests_switch}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-mkdir -p $out/cells
+mkdir -p $out
 
 if [ ! -s $netlist ]; then
   echo "SWITCH NETLIST FAIL: no netlist $netlist"
   exit 1
 fi
 
-# KIT CELL MODELS
-# The kit ships RVT models only, and the netlist takes LVT and SLVT cells, so
-# the run-time copies take both names. Verilator reads no SDF and no specify
-# block, so the run is zero-delay.
-for vt in L SL; do
-  for group in SEQ SIMPLE INVBUF AO OA; do
-    for file in $cells/asap7sc7p5t_${group}_RVT_*.v; do
-      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" $file > $out/cells/$(basename $file | sed "s/RVT/${vt}VT/")
-    done
-  done
-done
-if [ ! -s $out/cells/asap7sc7p5t_SEQ_SLVT_TT_220101.v ]; then
-  echo "SWITCH NETLIST FAIL: no kit cell models in $cells"
+# CELL MODELS
+# The kit's flops and clock gates are UDP tables. Verilator turns a table row into a
+# blocking assignment, so a flop can take the value that the flop before it loaded
+# at the same edge. The models of the scan shift check load every flop by a
+# non-blocking assignment instead. Verilator reads no SDF and
+# no specify block, so the run is zero-delay.
+if ! python3 scripts/asap7_sim_models.py $netlist $out/cells.v > $out/cells.log 2>&1; then
+  echo "SWITCH NETLIST FAIL: cell models, see $out/cells.log"
   exit 1
 fi
 
@@ -32,10 +26,11 @@ fi
 # The bench and the macro models are those of the RTL runs, and the pulse
 # check watches the root clock nets of the netlist.
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+rm -f $out/obj/check
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DHLE_NETLIST \
   --top-module hle_eclk_pulse_check --Mdir $out/obj -o check \
-  $out/cells/*.v $netlist $bench tests/eclk_pulse_check.sv > $out/build.log 2>&1
+  $out/cells.v $netlist $bench tests/eclk_pulse_check.sv > $out/build.log 2>&1
 if [ ! -x $out/obj/check ]; then
   echo "SWITCH NETLIST FAIL: build failed, see $out/build.log"
   exit 1
