@@ -159,10 +159,12 @@ specification).
        130, 170 and 100 ps.
      - Trial clock tree on the first placed netlist. Insertion and skew script
        on every tree.
-     - met on a trial tree of the placed netlist from before the RTL fixes
-       (``scripts/check_clock_tree.py``): insertion 292.8 to 362.2 ps, skew
-       69.4 ps slow and 52.1 ps fast. Open on the current netlist, where it
-       has not been run yet.
+     - met at the tree of layout F4 (run S4, commit 015fafd,
+       ``scripts/check_clock_tree.py`` on placement parasitics): insertion
+       301.6 to 353.5 ps and skew 51.9 ps at SS, 192.4 to 234.3 ps and
+       41.9 ps at FF. On the routed F3 layout (run S3) insertion was 358.9 ps
+       and skew 93.1 ps at SS, over the limit; the routed F4 figures are in
+       runs/closure_s4.rst once that run ends.
    * - R10
      - With ``lnk_rsp_ready`` registered, the block sees ready one cycle late
        and must drop valid between responses: 562 M/s at most.

@@ -29,3 +29,9 @@ grt_f3,4a36420,22,global route,0.0,,,0,-1.0,0,,,,second_pass_e22.rst
 route_f3,4a36420,22,detailed route and three ECO rounds,-28.8,,,,0.4,0,0,,,second_pass_e22.rst
 signoff_s3b,4a36420,22,sign-off of the F3 route before the ECO,-29.2,,,,-14.1,0,0,,,second_pass_e22.rst
 signoff_s3,4a36420,22,sign-off (whole run),-2.9,31.7,6752.4,-2.9,3.1,0,0,11364,67109,second_pass_e22.rst
+synth_f4,015fafd,22,synthesis (register copies kept),,,,,,,,18183,53678,closure_s4.rst
+cts_t4,fa1e977,22,clock tree trial on F3's placement (eclk skew 56.0 ps SS),-164.3,,,-46790.2,-51.4,,,,,closure_s4.rst
+run_f4a,5453826,22,clock tree (stopped: eclk skew 83.7 ps SS),-127.8,68.8,6808.2,-18516.2,-57.7,,,,,closure_s4.rst
+place_f4,015fafd,22,placement,28.7,105.8,6853.0,0,-15.5,,,,,closure_s4.rst
+cts_f4,015fafd,22,clock tree (eclk skew 51.9 ps SS),-127.8,68.8,6800.3,-18089.4,-47.0,,,,,closure_s4.rst
+repair_setup_f4,015fafd,22,setup repair after the tree,20.1,,,0,-53.7,,,,,closure_s4.rst
