@@ -25,6 +25,21 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# NET NAMES
+# A Verilog module cannot hold a cell and a net of one name, and Yosys stops
+# reading such a netlist. The clock-tree and scan-enable steps name each new
+# buffer and the net it drives alike (752 nets in F4), so those nets take a
+# suffix before any view is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from the cell of the same name"
+
 # VIEWS
 # The GDS is streamed from the DEF by KLayout, the netlist leaves out fill
 # and tap cells, and the abstract covers every layer that the block uses.
