@@ -330,6 +330,9 @@ Known limits
 - The macro models are typical only, so timing through them, macro power and
   IR drop are estimates.
 - The models and the mode SDCs were written and read back on the F3 layout,
-  not on a signed-off database.
+  not on a signed-off database. Layout F4 (run S4, runs/closure_s4.rst)
+  keeps the RTL's register copies and has a rebuilt clock tree (eclk skew
+  53.8 ps and insertion 331.3 ps at SS on its route); its views replace these
+  once its sign-off has run.
 - Not run: timing of the block inside a chip netlist, and any corner other
   than SS, TT and FF at sign-off and SS and FF for the views.

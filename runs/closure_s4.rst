@@ -224,3 +224,173 @@ different gated branches and each hop that goes from a late branch to an
 early one needs delay. Ordering each chain by leaf net after the tree, or a
 lock-up latch at each crossing, would remove most of the first group. Neither
 was tried in this pass.
+
+Run S4
+------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` started at 22:36 UTC on a
+fresh clone of commit 015fafd with an empty build folder (a second clone ran
+``make grt`` beside it). The flow's stages before the final stage are those of
+015fafd. The checkout was moved twice while the run went on, each time to a
+commit that changes no input of a stage that had not yet run:
+
+- a7c6673 at 23:00, during hold repair: ``scripts/gate_netlist.py`` gave
+  ``write_netlist.tcl`` no path for the physical netlist that the view
+  writers had added, so the scan shift and idle power checks would have
+  stopped before writing a netlist; the switch test on the netlist joined
+  ``make check-own``.
+- c021b55 at 00:19, during detailed routing: 752 buffers of the clock and
+  scan-enable trees had the name of the net they drive, and Yosys cannot
+  read such a netlist (found by sign-off's rtl group on the hold-repaired
+  database). The final stage now renames those nets before it writes any
+  view.
+
+Stage times from ``build/flow/stage_times.csv`` (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Start (UTC)
+     - Wall time
+     - Commit
+   * - synth
+     - 22:36:39
+     - 63 s
+     - 015fafd
+   * - floorplan
+     - 22:37:42
+     - 7 s
+     - 015fafd
+   * - pdn
+     - 22:37:49
+     - 41 s
+     - 015fafd
+   * - place
+     - 22:38:31
+     - 399 s
+     - 015fafd
+   * - cts
+     - 22:45:28
+     - 129 s
+     - 015fafd
+   * - repair_setup
+     - 22:48:35
+     - 161 s
+     - 015fafd
+   * - repair_full
+     - 22:51:16
+     - 4,889 s
+     - a7c6673
+   * - repair
+     - 00:12:45
+     - 57 s
+     - a7c6673
+   * - grt
+     - 00:14:25
+     - 202 s
+     - a7c6673
+   * - route
+     - 00:17:47
+     - 2,650 s
+     - c021b55
+   * - eco_full_spef
+     - 01:01:57
+     - 35 s
+     - c021b55
+
+The commit column is the checkout's commit when the stage ended. Hold repair
+in full mode at both corners is most of the run: 8,323 endpoints, 2,679
+insertions by its own count and 4.5% of area.
+
+Repeat to global route
+----------------------
+
+The second clone ran the same commit to global route at 8 threads.
+``scripts/compare_layouts.py`` compares instances, masters, locations and
+every net's pins. The placed, tree, setup-repaired and globally routed
+databases of the two runs are the same, and the stage reports read the same
+figures (global route: full SS setup +0.2 ps, hold +18.6 ps, no overflow).
+The database files differ in bytes only.
+
+Routed F4 before the ECO (run S4b)
+----------------------------------
+
+Detailed routing ended with no violation (27,165 in the first iteration).
+The routed database was copied with the clashing net names renamed, as the
+final stage now does, and judged by ``signoff run signoff/hle.toml --only
+rtl,equiv,structure,crossings,slack,clocks,electrical,parasitics,routing,
+placement,macros,grid,power,ir,goals,constrained,exceptions,sdc,corners``
+while S4's ECO ran. The own clock reports ran on the same database with its
+extraction.
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row hle:rtl: remove the row
+   OPEN  slack        61 of 66 items passed
+           fail setup/full/SS: -0.016193 ns (at least 0), u_engine.u_lock_table.key_copy[195]$_DFF_P_/QN
+                to u_engine.lock_result[5]$_SDFF_PP0_/D; 18 of 34669 endpoints miss
+           fail hold/shift/SS: -0.013457 ns (at least 0), scan_in[10] to
+                u_engine.u_lock_table.flight_key[809]$_DFFE_PP_/SI; 2 of 34657 endpoints miss
+   OPEN  electrical   1 of 19 items passed
+           fail slew/econ/SS: 36 pins over; worst u_resets.u_link_sync.stage[0]$_DFF_PN0_/D 5.219 ns
+   PASS  ir           2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3 final (run S3)
+     - F4 routed, before the ECO
+   * - rtl group
+     - 1,612 RTL registers unpaired
+     - every item passes
+   * - eclk skew, SS and FF
+     - 93.1 and 71.1 ps
+     - 53.8 and 38.6 ps
+   * - eclk insertion, SS
+     - 358.9 ps
+     - 331.3 ps
+   * - worst register clock slew, TT
+     - 116.4 ps
+     - 35.0 ps
+   * - SE pins over 320 ps
+     - 27
+     - none
+   * - full SS setup
+     - -2.9 ps, 2 endpoints
+     - -16.2 ps, 18 endpoints
+   * - static IR drop, VDD and VSS
+     - 1.99% and 2.92%
+     - 1.99% and 2.31%
+
+The setup misses run from the lock table's key copies to ``lock_result``, the
+path that S3 missed by 2.9 ps from the slot-compare copy, and the electrical
+misses are one tie cell's net of 464 loads (the reset synchronizers' D and
+SETN pins, 177 um tall) and 22 data pins. The ECO rounds repair both kinds, as
+they did on F3, where 354 slew misses before the ECO left none but the SE
+pins. VSS now keeps 0.69 points of margin, so the grid stays as it is.
+
+Hold buffers of F4
+------------------
+
+``scripts/cell_classes.py`` on F4's globally routed database: 70,829 cells
+without taps, of which 34,593 logic, 16,010 flops, 1,050 clock gates, 986
+clock-tree cells, 698 scan and test tree buffers, 2,427 port buffers, 6 reset
+delay cells, 5,162 other repair buffers and 9,897 hold buffers. The hold
+buffers end at scan inputs (5,639), at register or clock-gate inputs (3,665),
+at SRAM inputs (572) and at output ports (21). Hold repair in full mode saw
+8,323 endpoints and took 81 minutes, most of the run. Ordering each chain by
+clock leaf after the tree, or a lock-up latch where a chain passes from a
+late branch to an early one, is the next step against the first group. It was
+not tried.
+
+Not run in this pass
+--------------------
+
+- The end of run S4: the ECO rounds, the final stage, drc, lvs, gatesim, the
+  bench groups and the own checks on the final F4 database.
+- ``make views`` and ``make views-check`` on F4; the views were built and
+  read back on F3 only (runs/views_f3.rst).
+- Release 1.0, which waits for a signed-off database.

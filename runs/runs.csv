@@ -35,3 +35,7 @@ run_f4a,5453826,22,clock tree (stopped: eclk skew 83.7 ps SS),-127.8,68.8,6808.2
 place_f4,015fafd,22,placement,28.7,105.8,6853.0,0,-15.5,,,,,closure_s4.rst
 cts_f4,015fafd,22,clock tree (eclk skew 51.9 ps SS),-127.8,68.8,6800.3,-18089.4,-47.0,,,,,closure_s4.rst
 repair_setup_f4,015fafd,22,setup repair after the tree,20.1,,,0,-53.7,,,,,closure_s4.rst
+repair_full_f4,015fafd,22,hold repair after the tree (full at SS and FF),18.6,,,0,10.0,,,,,closure_s4.rst
+grt_f4,015fafd,22,global route (repeated exactly by a second clone),0.2,,,0,18.6,0,,,70820,closure_s4.rst
+route_f4,015fafd,22,detailed route,,,,,,0,0,,,closure_s4.rst
+signoff_s4b,015fafd,22,sign-off groups on the F4 route before the ECO,-16.2,,,,-13.5,0,,,70829,closure_s4.rst

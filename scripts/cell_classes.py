@@ -16,7 +16,7 @@ CLASSES = [
     ("hold buffers", r"^hold\d", None),
     ("scan and test trees", r"^(scan_en|test_mode)_", None),
     ("port buffers", r"^(input|output|port_)\d*", None),
-    ("reset delay cells", r"reset_delay|rst_delay", None),
+    ("reset delay cells", r"^[elc]rst_n_delay", None),
     ("other repair buffers", r"^(place|wire|rebuffer|split|repair|load|max_cap|max_length|buffer|gate)\d", None),
     ("logic", None, None),
 ]
