@@ -336,6 +336,13 @@ extraction.
    OPEN  electrical   1 of 19 items passed
            fail slew/econ/SS: 36 pins over; worst u_resets.u_link_sync.stage[0]$_DFF_PN0_/D 5.219 ns
    PASS  ir           2 of 2 items passed
+   FAIL  clocks       27 of 28 items passed
+           fail pending/*: nothing fails under the pending row hle:clocks: remove the row
+
+The goals group stopped on ``bench_search_mps``, which only the bench group
+measures, and the bench groups were left out of this run. Every other group
+that ran passed or was open on the items above. The rows hle:rtl and
+hle:clocks are removed.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +375,10 @@ extraction.
 The setup misses run from the lock table's key copies to ``lock_result``, the
 path that S3 missed by 2.9 ps from the slot-compare copy, and the electrical
 misses are one tie cell's net of 464 loads (the reset synchronizers' D and
-SETN pins, 177 um tall) and 22 data pins. The ECO rounds repair both kinds, as
-they did on F3, where 354 slew misses before the ECO left none but the SE
-pins. VSS now keeps 0.69 points of margin, so the grid stays as it is.
+SETN pins, 177 um tall) and 22 data pins. On F3 the ECO rounds repaired
+both kinds (354 slew misses before the ECO left none but the SE pins). On F4
+the first round left full SS setup at +3.5 ps, hold at -3.0 ps and 27 slew
+misses by the flow's own extraction, which the second round takes up. VSS now keeps 0.69 points of margin, so the grid stays as it is.
 
 Hold buffers of F4
 ------------------

@@ -29,8 +29,11 @@ being built by one `make signoff THREADS=8` from a fresh clone and an empty
 build folder (run S4, flow of commit 015fafd, final stage of commit c021b55).
 At the time of this commit S4 had routed with no violation and was in its
 first ECO round. Sign-off on the routed F4 database before the ECO (run S4b,
-the groups listed in the table) passes rtl, equiv, structure, crossings,
-placement, macros, grid, routing, parasitics, corners, power and ir. The
+the groups listed in the table) passes rtl, clocks, equiv, structure,
+crossings, placement, macros, grid, routing, parasitics, corners, sdc,
+constrained, exceptions, power and ir, and leaves slack and electrical open.
+After S4's first ECO round the flow read full SS setup +3.5 ps, hold -3.0 ps
+and 27 slew misses on its own extraction. The
 F4 column below comes from S4b and from the own checks on the same database.
 The RTL is frozen at commit c6d2b9c.
 
@@ -42,7 +45,7 @@ The RTL is frozen at commit c6d2b9c.
 | RTL to netlist (rtl group) | every register paired | 1,612 RTL registers unpaired (open) | pass |
 | eclk insertion | at most 420 ps | 358.9 ps slow, 244.4 ps fast | 331.3 ps slow, 218.0 ps fast |
 | eclk skew | at most 80 ps | 93.1 ps slow (open), 71.1 ps fast | 53.8 ps slow, 38.6 ps fast |
-| Clock-pin slew, TT | at most 60 ps | 116.4 ps on 29 of 14,439 pins (open) | 35.0 ps (own report on the extraction) |
+| Clock-pin slew, TT | at most 60 ps | 116.4 ps on 29 of 14,439 pins (open) | clocks group passes; 35.0 ps worst (own report on the extraction) |
 | Slew, data pins | at most 320 ps | 403 ps on 27 clock-gate SE pins at SS (open) | no SE pin over; a tie net of 464 loads at 5.2 ns and 22 data pins, which the ECO repairs |
 | Setup, SS | 0 ps | full -2.9 ps on 2 endpoints (open), econ and shift met | full -16.2 ps on 18 endpoints, before the ECO |
 | Hold and removal, SS, TT and FF | 0 ps | met in full, econ and shift | full and econ met; shift -13.5 ps on 2 scan inputs, before the ECO |
