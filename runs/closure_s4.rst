@@ -378,7 +378,10 @@ misses are one tie cell's net of 464 loads (the reset synchronizers' D and
 SETN pins, 177 um tall) and 22 data pins. On F3 the ECO rounds repaired
 both kinds (354 slew misses before the ECO left none but the SE pins). On F4
 the first round left full SS setup at +3.5 ps, hold at -3.0 ps and 27 slew
-misses by the flow's own extraction, which the second round takes up. VSS now keeps 0.69 points of margin, so the grid stays as it is.
+misses by the flow's own extraction. The second round changed 97 cells, and
+the shift round then read shift hold at -15.4 ps and 20 slew misses before its
+own repair. The shift round was running at landing, so no figure after the ECO
+exists yet. VSS now keeps 0.69 points of margin, so the grid stays as it is.
 
 Hold buffers of F4
 ------------------
