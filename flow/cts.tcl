@@ -340,7 +340,9 @@ proc drives_leaf_buffer {net} {
 }
 
 # Gives each pin a buffer of its own beside it, driven from the nearest net one
-# level above the leaves of its branch.
+# level above the leaves of its branch. A new cell and its net never share a
+# name, since a Verilog module cannot hold both and Yosys then stops reading
+# the final netlist.
 proc hang_with_buffer {entries} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::macro_clock_buffer]
@@ -348,9 +350,8 @@ proc hang_with_buffer {entries} {
   foreach entry $entries {
     lassign $entry iterm roots
     incr count
-    set name clkmacro_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master clkmacro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
@@ -415,7 +416,7 @@ foreach root $root_nets {
     set group_count 0
     foreach group [split_by_location $sinks $cts_cluster_size $leaf_gate_max_span] {
       set name [$net getName]_split[incr group_count]
-      set buffer [odb::dbInst_create $block $split_master $name]
+      set buffer [odb::dbInst_create $block $split_master clkbuf_$name]
       set group_net [odb::dbNet_create $block $name]
       $group_net setSigType CLOCK
       [$buffer findITerm A] connect $net
@@ -538,7 +539,7 @@ foreach root $root_nets {
     set group_count 0
     foreach group $groups {
       set group_name ${name}_split[incr group_count]
-      set buffer [odb::dbInst_create $block $split_master $group_name]
+      set buffer [odb::dbInst_create $block $split_master clkbuf_$group_name]
       set group_net [odb::dbNet_create $block $group_name]
       $group_net setSigType CLOCK
       [$buffer findITerm A] connect $net

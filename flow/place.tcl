@@ -87,6 +87,16 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each value for the whole netlist, and the
+# TIEHI then drives the set pins of every reset flop and the free-running gate
+# enables (464 loads over the core, 5.2 ns of slew on the routed F4). No repair
+# splits a tie net, so each load gets a tie cell of its own beside it. The gate
+# enables are tied again first so that they get theirs too.
+retie_gate_enables
+repair_tie_fanout -separation $tie_separation [join $tie_hi /]
+repair_tie_fanout -separation $tie_separation [join $tie_lo /]
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
@@ -110,9 +120,8 @@ if {$share > $slvt_share_max} {
   error "place: SLVT share [format %.3f $share] over $slvt_share_max"
 }
 
-# Repair buffers come without supply connections.
+# Repair buffers and tie cells come without supply connections.
 global_connect
 
-retie_gate_enables
 write_db $build_dir/place.odb
 write_verilog $build_dir/place.v

@@ -34,7 +34,7 @@ proc scan_tree_buffer {cell role x y} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   [$inst findITerm Y] connect $net
   lappend ::scan_tree_cells $inst
   dict set ::scan_tree_names $name 1
