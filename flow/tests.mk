@@ -11,3 +11,14 @@ switch-netlist:
 	  openroad -no_init -threads 4 -exit scripts/write_netlist.tcl \
 	  > $(SWITCH_DIR)/netlist.log 2>&1 || { tail -20 $(SWITCH_DIR)/netlist.log; exit 1; }
 	SWITCH_NETLIST=$(SWITCH_DIR)/hle.v SWITCH_OUT=$(SWITCH_DIR) tests/run_switch_netlist.sh
+
+# ECLK PULSES WITH THE LAYOUT'S DELAYS
+ECLK_SDF_DB ?= $(FLOW_BUILD)/final/hle.odb
+ECLK_SDF_SPEF_DIR ?= $(dir $(ECLK_SDF_DB))
+ECLK_SDF_DIR ?= build/eclk_sdf
+
+.PHONY: eclk-pulse-sdf
+
+eclk-pulse-sdf:
+	ECLK_SDF_DB=$(ECLK_SDF_DB) ECLK_SDF_SPEF_DIR=$(ECLK_SDF_SPEF_DIR) ECLK_SDF_OUT=$(ECLK_SDF_DIR) \
+	  tests/run_eclk_pulse_sdf.sh
