@@ -397,11 +397,136 @@ clock leaf after the tree, or a lock-up latch where a chain passes from a
 late branch to an early one, is the next step against the first group. It was
 not tried.
 
+End of run S4
+-------------
+
+The ECO rounds, the final stage and the whole sign-off ran on the next
+morning in the same clone and build folder, resumed by the same
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at commit c021b55. Every
+earlier stage read "inputs unchanged" from its stamp. The shift round had
+been stopped by the end of the previous session in its detailed route, and it
+ran again from its start.
+
+.. list-table:: ECO rounds, the flow's own figures before each round (both corners in one session)
+   :header-rows: 1
+
+   * - Round
+     - Setup (ps)
+     - Hold (ps)
+     - Slew misses
+     - Cells changed
+     - Nets routed again
+     - Wall time (s)
+   * - full, first
+     - -16.2
+     - +1.3
+     - 36
+     - 483
+     - 2,402
+     - 2,777
+   * - full, second
+     - +3.5
+     - -3.0
+     - 27
+     - 97
+     - 571
+     - 1,762
+   * - shift
+     - +6,845.8
+     - -15.4
+     - 20
+     - 23
+     - 70
+     - 2,097
+
+Sign-off of the final F4 database (61 minutes at ``-j 4``) ends in
+``SIGNOFF FAIL hle (not signed off): 24 passed; failed: rtl, slack, clocks;
+open: electrical``. rtl, slack and clocks fail only on their pending rows,
+which that commit still held (``nothing fails under the pending row
+hle:slack: remove the row``), so every one of their items passes. The one
+real miss is electrical:
+
+.. code-block:: text
+
+   fail slew/full/SS: 20 pins over; worst u_resets.u_link_sync.stage[0]$_DFF_PN0_/D 5.219 ns (at most 0.32),
+        u_resets.u_link_sync.stage[0]$_DFF_PN0_/SETN 4.78 ns (at most 0.32)
+
+That is the single TIEHI net of 465 pins, which no ECO round repairs, since
+``repair_design`` leaves tie nets alone. The next layout gives every tie load
+its own tie cell at placement (``repair_tie_fanout``, commit 6ed1373).
+
+.. list-table:: Final F4, sign-off's timing (slow SS and fast FF, one corner a session)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - full
+     - +19.9
+     - +33.3
+     - +456.6
+     - +10.0
+   * - econ
+     - +331.9
+     - +33.3
+     - +639.2
+     - +10.0
+   * - shift
+     - +7,441.6
+     - +81.3
+     - +7,629.4
+     - +29.5
+
+The flow's own final report reads shift hold at SS as -9.6 ps on three port
+inputs (``scan_in[7]`` to ``flight_result[48]/SI``), where sign-off reads
++81.3 ps. The difference is the reference register of the port budgets. The
+flow's session opens the tied gate enables for timing, so its mean tclk
+arrival is taken over a different set of registers, and it picks
+``picked_index[44]`` where sign-off picks ``captured[410]``. A test on the
+database before the shift round also showed that a session with both corners
+loaded reads shift hold at -15.4 ps where the slow corner alone reads
+-33.4 ps, for the same reason. Sign-off decides, so the ECO was left as it
+is for the next run. A change that runs the shift round one corner a session
+was written and tested as far as its first report, and is not in the flow.
+
+Own checks on the final F4 database (``make check-own``): all pass. Scan
+shift through 16 chains of 1,000, SLVT 3.85% of 70,889 cells, outline and
+pins (final utilization 63.5% without fill), idle power 8.4% (4.042 mW idle
+against 48.193 mW searching, standard cells, TT, extracted parasitics), the
+switch test on the routed netlist (10 of 10, shortest phase 0.469 ns,
+zero-delay), clock-path slew, and the eclk tree:
+
+.. list-table:: eclk on the final F4 database, own check on the extraction
+   :header-rows: 1
+
+   * - Mode, corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - full, SS
+     - 331.3
+     - 53.8
+   * - full, FF
+     - 217.6
+     - 38.7
+   * - econ, SS
+     - 330.6
+     - 53.8
+   * - econ, FF
+     - 217.5
+     - 38.8
+
+The hand-off views of F4 were built and read back from this database with the
+scripts of commit 97765c4 (``make views views-check`` with ``FINAL_DB`` on
+the S4 folder, ``build/views_f4``). Every view reads back. Through the
+Liberty models lclk reads up to 30.6 ps more setup slack and 10.8 ps more
+hold slack than the flat block, so the model_top row stays open. The eclk
+pulse check with the layout's delays (runs/eclk_pulse_sdf.rst) fails at the
+slow corner on F4's second ECO round, with a steady low phase of 0.432 ns.
+
 Not run in this pass
 --------------------
 
-- The end of run S4: the ECO rounds, the final stage, drc, lvs, gatesim, the
-  bench groups and the own checks on the final F4 database.
-- ``make views`` and ``make views-check`` on F4; the views were built and
-  read back on F3 only (runs/views_f3.rst).
-- Release 1.0, which waits for a signed-off database.
+- A sign-off of a layout with the tie cells split, which is run S5
+  (runs/closure_s5.rst).
