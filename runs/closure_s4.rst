@@ -455,7 +455,7 @@ That is the single TIEHI net of 465 pins, which no ECO round repairs, since
 ``repair_design`` leaves tie nets alone. The next layout gives every tie load
 its own tie cell at placement (``repair_tie_fanout``, commit 6ed1373).
 
-.. list-table:: Final F4, sign-off's timing (slow SS and fast FF, one corner a session)
+.. list-table:: Final F4, sign-off's worst slack (one corner a session)
    :header-rows: 1
 
    * - Mode
@@ -464,24 +464,26 @@ its own tie cell at placement (``repair_tie_fanout``, commit 6ed1373).
      - Setup FF (ps)
      - Hold FF (ps)
    * - full
-     - +19.9
-     - +33.3
-     - +456.6
-     - +10.0
+     - +16.1
+     - +24.7
+     - +228.8
+     - +5.2
    * - econ
-     - +331.9
-     - +33.3
-     - +639.2
-     - +10.0
+     - +77.7
+     - +24.7
+     - +228.8
+     - +5.2
    * - shift
-     - +7,441.6
-     - +81.3
-     - +7,629.4
-     - +29.5
+     - +6,847.0
+     - +11.6
+     - +7,311.3
+     - +5.2
 
 The flow's own final report reads shift hold at SS as -9.6 ps on three port
 inputs (``scan_in[7]`` to ``flight_result[48]/SI``), where sign-off reads
-+81.3 ps. The difference is the reference register of the port budgets. The
++11.6 ps on the same path. The difference is the reference register of the
+port budgets, whose clock arrives 21 ps later in sign-off (286.2 ps against
+265.1 ps). The
 flow's session opens the tied gate enables for timing, so its mean tclk
 arrival is taken over a different set of registers, and it picks
 ``picked_index[44]`` where sign-off picks ``captured[410]``. A test on the
