@@ -224,6 +224,72 @@ inverting merge with the inversion undone below it), or the limit has to be
 stated at a duty cycle. The design and the specification are unchanged by
 this record.
 
+Final F4 database
+-----------------
+
+On the final F4 database of run S4 (``build/eclk_sdf/s4_final``) no cone pin
+is without parasitics, since the final stage renames the nets that share a
+cell's name, and the check fails on the phase alone: shortest phase 0.432 ns
+at the slow corner and 0.453 ns at the fast corner, cone of 106 cells.
+
+Fix trials
+----------
+
+Each candidate was applied to a copy of the final F4 database by an OpenROAD
+session (master swap or an inserted cell, legalized with every other cell
+locked), and the target was run on the copy. The routing and the extraction
+were kept, with the SPEF driver of ``selected_clk`` moved to an inserted cell
+and an estimate for its short new net, so these are trial figures and not a
+re-extracted layout. No candidate is in the design.
+
+.. list-table:: Shortest low phase in ns, slow and fast, and eclk insertion at SS
+   :header-rows: 1
+
+   * - Candidate
+     - Slow
+     - Fast
+     - Insertion SS (ps)
+     - Note
+   * - OR3x4 SL (F4 as built)
+     - 0.432
+     - 0.453
+     - 331.3
+     -
+   * - OR3x2 SL
+     - 0.444
+     - 0.459
+     -
+     -
+   * - OR3x1 SL
+     - 0.453
+     - 0.460
+     - 353.7
+     - full SS setup 16.1 to 11.7 ps
+   * - AND4x2 SL, inputs B to D tied high, after the OR3
+     - 0.454
+     - 0.466
+     - 371.7
+     - needs a tie cell
+   * - balance buffers and free-branch buffer at BUFx4f
+     - 0.436
+     - 0.453
+     -
+     - buffers alone cannot reach 0.450
+   * - NOR3x2 SL and INVx6 SL in place of the OR3
+     - 0.464
+     - 0.470
+     - 336.4
+     - slack, skew and slew counts unchanged, FF hold 5.2 to 4.9 ps
+
+The inverting merge is balanced: the NOR3x2 falls in 17.8 ps and rises in
+17.2 ps at SS on pin A, and the inverter after it rises about 3 ps slower
+than it falls, which takes back part of the buffers' distortion. Every eclk
+register moves by 4.7 to 5.1 ps at SS. Carrying it needs an RTL change in
+the clock selector (``u_merge``), the generated clock's source in the common
+constraints (which now finds the OR cell), and the tree settings that size
+and count the clock root cells. That is a change of the frozen RTL and its
+plan, so it waits for a design review and a full layout run.
+
 Not checked
 -----------
 
@@ -248,4 +314,5 @@ Not checked
   cell (``clknet_leaf_3_eclk_split1:204``), and the final stage now renames
   such nets. The target therefore fails on that database for this reason as
   well. F3's database has none.
-- The final database of the next layout run has not been checked yet.
+- The final database of run S5 has not been checked yet at the time of this
+  record.
