@@ -6,11 +6,11 @@ ASAP7 block of 167.4 x 216.54 um with 15 SRAM macros. These notes give what the
 chip team needs to place, connect and time it. The ports and registers are in
 the HLE interface, and the design behind them in the HLE specification.
 
-The figures below come from sign-off run S3 on layout F3 (commit 4a36420) and
-from the hand-off views written from the same final database. The block is not
-signed off. Run S3 leaves full-mode setup at -2.9 ps on 2 endpoints, the eclk
-skew at the slow corner at 93.1 ps against 80 ps, the clock-pin slew at TT and
-the slew on 27 clock-gate SE pins open.
+The figures below come from sign-off run S4 on layout F4 (flow of commit
+015fafd, final stage of commit c021b55) and from the hand-off views written
+from the same final database. The block is not signed off. Run S4 leaves one
+tie net of 465 pins at 5.2 ns of slew, which the next layout splits, and the
+eclk low phase with the layout's delays is 0.432 ns at SS against 0.440 ns.
 
 Views
 -----
@@ -119,8 +119,11 @@ Clocks
 eclk is the output of the block's glitch-free selector, which passes
 ``mclk_hi`` or ``mclk_lo``, and then four root gates and a free-running branch.
 Both sources must toggle during the power-up reset, at least four cycles each,
-because the selector cannot turn off a stopped source. The selector never
-gives an eclk phase shorter than 469 ps (a phase of ``mclk_hi``).
+because the selector cannot turn off a stopped source. A mode change gives no
+eclk phase shorter than a source phase. The cell delays on the way to the
+registers stretch the high phase and shorten the low phase, by 36 ps at SS
+(``mclk_hi`` low phase of 469 ps arrives as 432 ps at the root of eclk) and
+16 ps at FF, before any duty error of the source.
 
 The memory controllers must run from the same source as eclk and should match
 the block's eclk insertion, from the ``mclk_hi`` or ``mclk_lo`` pin to the
@@ -129,24 +132,27 @@ registers through the selector and root gates (limit 420 ps):
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run S3, F3)
+   * - Figure (run S4, F4)
      - SS
      - FF
    * - eclk insertion, latest register
-     - 358.9 ps
-     - 244.4 ps
+     - 331.3 ps
+     - 217.6 ps
+   * - eclk skew over all 15,603 registers
+     - 53.8 ps
+     - 38.7 ps
    * - eclk mean arrival at the port registers
-     - 301.7 ps
-     - 197.1 ps
-   * - eclk skew at the port registers (1,633 registers)
-     - 43.1 ps
-     - 34.0 ps
-   * - lclk mean arrival and skew at the port registers (215)
-     - 217.0 ps, 15.0 ps
-     - 140.9 ps, 9.4 ps
-   * - cclk mean arrival and skew at the port registers (57)
-     - 91.7 ps, 0.7 ps
-     - 57.4 ps, 0.8 ps
+     - 303.8 ps
+     - 196.9 ps
+   * - eclk port register furthest from the mean (2,148 registers)
+     - 22.6 ps
+     - 17.6 ps
+   * - lclk mean arrival, furthest port register (215)
+     - 218.7 ps, 15.7 ps
+     - 140.9 ps, 12.1 ps
+   * - cclk mean arrival, furthest port register (57)
+     - 94.1 ps, 1.3 ps
+     - 58.8 ps, 1.4 ps
 
 Port timing
 -----------
@@ -188,32 +194,33 @@ their own corner:
 .. list-table::
    :header-rows: 1
 
-   * - Clock (F3 views)
+   * - Clock (F4 views)
      - SS early / late / mean (ps)
      - FF early / late / mean (ps)
    * - eclk, full
-     - 274.1 / 318.5 / 296.5
-     - 178.9 / 210.0 / 194.5
+     - 274.9 / 321.5 / 298.3
+     - 180.8 / 207.4 / 194.1
    * - eclk, econ
-     - 274.1 / 318.5 / 295.9
-     - 178.9 / 210.0 / 194.2
+     - 276.8 / 319.6 / 297.9
+     - 180.8 / 207.4 / 194.1
    * - lclk
-     - 182.5 / 211.8 / 195.6
-     - 123.8 / 141.6 / 132.6
+     - 183.8 / 214.9 / 196.5
+     - 122.8 / 141.8 / 132.3
    * - cclk
-     - 80.1 / 93.0 / 86.6
-     - 51.0 / 58.5 / 54.8
+     - 82.0 / 95.5 / 88.7
+     - 52.2 / 60.1 / 56.2
 
 To time the block through a model, place the external delays on a clock with
 this latency (early and late), and propagate the real clock to the model's
 clock pin. OpenSTA subtracts the model's clock-tree path from an ideal clock
 at the pin, which puts every input check about one insertion delay early. The
 models carry no OCV derate and one clock-to-output time, the late one, so
-their hold figures at the outputs are optimistic. On F3 the models read up to
-33 ps more lclk setup slack than the flat block's port paths at SS (20 ps at
-FF), so lclk figures from the models must not be used without margin. Their
-eclk and cclk setup figures are 25 to 52 ps pessimistic. The comparison is in
-the run record of the F3 views.
+their hold figures at the outputs are optimistic. On F4 the models read up to
+30.6 ps more lclk setup slack than the flat block's port paths at SS (17.9 ps
+at FF) and 10.8 ps more lclk hold slack, so lclk figures from the models must
+not be used without margin. Their eclk and cclk setup figures are 26 to 53 ps
+pessimistic. The comparison is in the record of run S4 and, for F3, in the
+record of the F3 views.
 
 Mode change
 -----------
@@ -289,16 +296,16 @@ and the chip's drop adds to it.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run S3, F3)
+   * - Figure (run S4, F4)
      - Value
    * - IR drop, VDD
-     - 1.99% (13.9 mV)
+     - 1.99% (13.9 mV), at an ingress FIFO macro
    * - IR drop, VSS
-     - 2.92% (20.4 mV), at cells beside the ingress FIFO macros
+     - 2.31% (16.2 mV), at a macro clock buffer beside the ingress FIFO macros
    * - Power at the sustained-search workload, full, TT
-     - 119.2 mW, of which macros 83.8 mW and clock 10.0 mW
+     - 122.5 mW, of which macros 84.2 mW and clock 11.7 mW
    * - Standard-cell power, searching and idle (link idle, full, TT)
-     - 45.9 mW and 3.7 mW (8.1%)
+     - 48.2 mW and 4.0 mW (8.4%)
 
 The requirements assume 2 mW a macro at 1066 MHz. Sign-off's activity gives
 the macros more (up to 8 mW for a FIFO macro), and the IR figures above use
@@ -313,8 +320,8 @@ clocks every register, the clock gates are open and the reset synchronizers
 are bypassed. ``scan_en`` at 1 shifts the chains, and it is held at 0 in the
 functional modes.
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 14,429 scan flops in
-chains of 901 or 902 (run S3). ASAP7's scan flop has only an inverted output,
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 16,000 scan flops in
+chains of 1,000 (run S4). ASAP7's scan flop has only an inverted output,
 so a chain inverts its data once for every flop. In shift mode the tester
 drives and samples every port on ``tclk`` with 2 ns of external delay from the
 mean arrival.
@@ -324,15 +331,11 @@ Known limits
 
 - Full search rate needs a memory latency of 18 cycles or less. Above that
   the rate is about f(eclk) x 32 / (L + 14).
-- The block is not signed off (run S3): full-mode setup -2.9 ps on 2
-  endpoints, eclk skew 93.1 ps at SS against 80 ps, clock-pin slew at TT and
-  SE-pin slew at the clock gates are open.
+- The block is not signed off. Run S4 leaves the slew of one tie net of 465
+  pins open, and the eclk low phase with the layout's delays on the clock
+  cone is 0.432 ns at SS against 0.440 ns.
 - The macro models are typical only, so timing through them, macro power and
   IR drop are estimates.
-- The models and the mode SDCs were written and read back on the F3 layout,
-  not on a signed-off database. Layout F4 (run S4, runs/closure_s4.rst)
-  keeps the RTL's register copies and has a rebuilt clock tree (eclk skew
-  53.8 ps and insertion 331.3 ps at SS on its route); its views replace these
-  once its sign-off has run.
+- The views were written and read back on the final F4 database of run S4.
 - Not run: timing of the block inside a chip netlist, and any corner other
   than SS, TT and FF at sign-off and SS and FF for the views.
