@@ -159,12 +159,11 @@ specification).
        130, 170 and 100 ps.
      - Trial clock tree on the first placed netlist. Insertion and skew script
        on every tree.
-     - met at the tree of layout F4 (run S4, commit 015fafd,
-       ``scripts/check_clock_tree.py`` on placement parasitics): insertion
-       301.6 to 353.5 ps and skew 51.9 ps at SS, 192.4 to 234.3 ps and
-       41.9 ps at FF. On the routed F3 layout (run S3) insertion was 358.9 ps
-       and skew 93.1 ps at SS, over the limit; the routed F4 figures are in
-       runs/closure_s4.rst once that run ends.
+     - met on the final database of layout F4 (run S4,
+       ``scripts/check_clock_tree.py`` on the extraction, full mode):
+       insertion 277.5 to 331.3 ps and skew 53.8 ps at SS, 178.9 to
+       217.6 ps and 38.7 ps at FF. On the routed F3 layout (run S3)
+       insertion was 358.9 ps and skew 93.1 ps at SS, over the limit.
    * - R10
      - With ``lnk_rsp_ready`` registered, the block sees ready one cycle late
        and must drop valid between responses: 562 M/s at most.
