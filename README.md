@@ -14,7 +14,7 @@ OpenROAD scripts driven by make.
 ![HLE final layout of run F3: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
 
 The picture is the final database of layout F3 (run S3, commit 4a36420), drawn
-by `make images`. The clock tree of layout F4 is in runs/clock_tree_f4.png.
+by `make images`. The clock tree of layout F4 is in runs/clock_tree_f5.png.
 
 ## Status
 
