@@ -11,63 +11,61 @@ shift, with about 50,000 cells and 15 SRAM macros, by our own Yosys and
 OpenROAD scripts driven by make.
 
 
-![HLE final layout of run F3: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
+![HLE final layout F5: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
 
-The picture is the final database of layout F3 (run S3, commit 4a36420), drawn
-by `make images`. The clock tree of layout F4 is in runs/clock_tree_f5.png.
+The picture is the final database of layout F5 (run S5), drawn by
+`make images`. Its eclk tree is in runs/clock_tree_f5.png.
 
 ## Status
 
-**The design is not signed off.** The last complete sign-off is run S4 on
-layout F4, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a fresh
-clone and an empty build folder (flow of commit 015fafd, ECO and final stage
-of commit c021b55, runs/closure_s4.rst): `SIGNOFF FAIL hle`, 24 groups pass.
-Its one real miss is electrical, the slew of a single tie net of 465 pins
-(5.2 ns), and rtl, slack and clocks failed only on pending rows that the
-run's commit still held. Every own check of `make check-own` passes on F4.
+**Release 1.0** (doc/release_1.0.rst). Layout F5 is signed off by the
+sign-off command: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
+clone from an empty build folder (run S5) gives `SIGNOFF PASS hle: 28
+passed`, and every own check of `make check-own` passes. The run started
+at commit 6ed1373. During detailed routing its checkout was moved to commit
+3ef6462, which changes no stage input and takes the settled rows out of the
+pending list, so the ECO, the final stage and sign-off ran there. runs/signoff.csv is that run's record, and runs/closure_s5.rst
+says how it was made.
 
-Layout F5 (run S5) splits the tie net at placement, one tie cell a load, and
-names the tree's new cells apart from their nets. It is being built by one
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone from an
-empty build folder. Its stages through detailed routing ran at commit
-6ed1373, and the checkout then moved to commit 3ef6462, which changes no
-stage input but the pending list. At the time of this commit S5 had routed
-with no violation and was in its first ECO round.
+Two own checks outside `make signoff` stay open in `signoff/pending`:
 
-One own check outside `make signoff` misses: with the layout's delays
-(`make eclk-pulse-sdf`, the clock cone in Icarus) the steady full-mode eclk
-low phase is 0.432 ns at SS against 0.440 ns, because the selector's OR3
-falls 25 ps slower than it rises. A trial with an inverting merge gave
-0.464 ns (runs/eclk_pulse_sdf.rst), which needs a change of the frozen RTL.
+- With the layout's delays (`make eclk-pulse-sdf`, the clock cone in Icarus)
+  the steady full-mode eclk low phase is 0.432 ns at SS against 0.440 ns,
+  because the selector's OR3 falls 25 ps slower than it rises. No mode
+  change gives a shorter phase, and the zero-delay switch test on the whole
+  routed netlist passes. A trial with an inverting merge gave 0.464 ns
+  (runs/eclk_pulse_sdf.rst), which needs a change of the frozen RTL.
+- The Liberty models read lclk up to 30.2 ps optimistic against the flat
+  block, since write_timing_model leaves out the OCV derate.
 
-The F4 column below comes from run S4's sign-off of the final database and
-from the own checks on it. The RTL is frozen at commit c6d2b9c.
+The table comes from run S5's sign-off of F5 and from the own checks on the
+same database, with F3 (run S3) for comparison. The RTL is frozen at commit
+c6d2b9c.
 
-| Target | Limit | F3, run S3 (final) | F4, run S4 (final) |
+| Target | Limit | F5, run S5 (final) | F3, run S3 (final) |
 |---|---|---|---|
 | Search rate, full, L = 16 | at least 1,066 M/s | 1,066.1 M/s | 1,066.1 M/s |
-| Search latency, FIFO to FIFO | at most L + 9 cycles | asserted in every run; 30.0 ns link to link at L = 16 | asserted; 30.0 ns link to link |
-| Cells | about 50,000 | 50,111 synthesized, 67,109 final | 53,663 synthesized (register copies kept), 70,889 final |
-| RTL to netlist (rtl group) | every register paired | 1,612 RTL registers unpaired (open) | every item passes |
-| eclk insertion | at most 420 ps | 358.9 ps slow, 244.4 ps fast | 331.3 ps slow, 217.6 ps fast |
-| eclk skew | at most 80 ps | 93.1 ps slow (open), 71.1 ps fast | 53.8 ps slow, 38.7 ps fast |
-| Clock-pin slew, TT | at most 60 ps | 116.4 ps on 29 of 14,439 pins (open) | 35.2 ps worst |
-| Slew, data pins | at most 320 ps | 403 ps on 27 clock-gate SE pins at SS (open) | one tie net, 5.2 ns on 20 pins at SS (open) |
-| Setup, SS | 0 ps | full -2.9 ps on 2 endpoints (open), econ and shift met | full +16.1 ps, econ +77.7 ps, shift +6.8 ns |
-| Hold and removal, SS, TT and FF | 0 ps | met in full, econ and shift | met, worst +5.2 ps at FF |
-| SLVT share | at most 32% | 5.15% | 3.85% |
-| Idle standard-cell power | at most 15% of searching | 8.1% (3.723 of 45.881 mW) | 8.4% (4.042 of 48.193 mW) |
-| Static IR drop | at most 3% | VDD 1.99%, VSS 2.92% | worst rail 2.31% |
-| Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2) | the same outline, 63.5% final |
+| Search latency, FIFO to FIFO | at most L + 9 cycles | asserted in every run; 30.0 ns link to link at L = 16 | the same |
+| Cells | about 50,000 | 53,663 synthesized (register copies kept), 71,368 final | 50,111 synthesized, 67,109 final |
+| RTL to netlist (rtl group) | every register paired | pass | 1,612 RTL registers unpaired |
+| eclk insertion | at most 420 ps | 330.2 ps slow, 218.5 ps fast | 358.9 ps slow, 244.4 ps fast |
+| eclk skew | at most 80 ps | 53.9 ps slow, 40.2 ps fast | 93.1 ps slow, 71.1 ps fast |
+| Clock-pin slew, TT | at most 60 ps | 36.2 ps | 116.4 ps on 29 of 14,439 pins |
+| Slew, data pins | at most 320 ps | 287 ps worst, at SS | 403 ps on 27 clock-gate SE pins at SS |
+| Setup, SS | 0 ps | full +11.2 ps, econ +83.0 ps, shift +6.8 ns | full -2.9 ps on 2 endpoints |
+| Hold and removal, SS, TT and FF | 0 ps | met, worst +5.1 ps at FF | met |
+| SLVT share | at most 32% | 3.58% | 5.15% |
+| Idle standard-cell power | at most 15% of searching | 8.4% (4.036 of 48.143 mW) | 8.1% (3.723 of 45.881 mW) |
+| Static IR drop | at most 3% | VDD 1.99%, VSS 2.31% | VDD 1.99%, VSS 2.92% |
+| Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2), 63.6% final | the same outline |
 | DRC, LVS | no class beyond a stock block's; clean | pass | pass |
-| Switch test on the routed netlist | no eclk pulse under 440 ps, results match | pass, 10 of 10 runs, shortest phase 0.469 ns (zero-delay) | pass, 10 of 10 (zero-delay); 0.432 ns at SS with SDF delays on the clock cone (open) |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (bench of commit 5453826) | 27 of 30, 17 of 20 |
+| Switch test on the routed netlist | no eclk pulse under 440 ps, results match | pass, 10 of 10 runs, shortest phase 0.469 ns (zero-delay); 0.432 ns at SS with SDF on the clock cone (open) | pass, zero-delay |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` passes in 18 minutes with an empty HOME | 22 minutes at commit 97765c4, with a layout run beside it |
+| CI | about 20 minutes | `.ci/run` passes in 22 minutes with an empty HOME (commit 97765c4, beside a layout run) | 18 minutes |
 
-What is open stands in `signoff/pending`, one row each with its figure.
-runs/closure_s4.rst gives the causes found and fixed in this pass, and
-runs/second_pass_e22.rst those of the pass before.
+runs/closure_s5.rst, runs/closure_s4.rst and runs/second_pass_e22.rst give
+the causes found and fixed on the way, runs/runs.csv lists every run.
 
 ## Tools
 
@@ -87,7 +85,7 @@ runs/second_pass_e22.rst those of the pass before.
 | `make place` | Synthesis, floorplan, power grid and placement with scan chains |
 | `make all` | The flow to the final layout: clock tree, repair, global and detailed routing, ECO, GDS and LEF |
 | `make signoff` | The final layout, `signoff run signoff/hle.toml` on every group, then the own checks (`make check-own`) |
-| `make views` | GDS, LEF, Liberty per mode and corner, SPEF, both netlists and SDC from the final database, each read back |
+| `make views` | GDS, LEF, Liberty per mode and corner, SPEF, both netlists and SDC from the final database, each read back (run it after `make signoff`) |
 | `make views-check` | The block timed through its Liberty models in a small top, against the flat block |
 | `make switch-netlist` | The switch test and eclk pulse check on the routed netlist (zero-delay) |
 | `make eclk-pulse-sdf` | The eclk pulse check on the routed clock cone with SDF delays at SS and FF (Icarus) |
