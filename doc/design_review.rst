@@ -159,10 +159,10 @@ specification).
        130, 170 and 100 ps.
      - Trial clock tree on the first placed netlist. Insertion and skew script
        on every tree.
-     - met on the final database of layout F4 (run S4,
+     - met on the final database of layout F5 (run S5, release 1.0,
        ``scripts/check_clock_tree.py`` on the extraction, full mode):
-       insertion 277.5 to 331.3 ps and skew 53.8 ps at SS, 178.9 to
-       217.6 ps and 38.7 ps at FF. On the routed F3 layout (run S3)
+       insertion 276.3 to 330.2 ps and skew 53.9 ps at SS, 178.3 to
+       218.5 ps and 40.2 ps at FF. On the routed F3 layout (run S3)
        insertion was 358.9 ps and skew 93.1 ps at SS, over the limit.
    * - R10
      - With ``lnk_rsp_ready`` registered, the block sees ready one cycle late

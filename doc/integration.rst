@@ -6,11 +6,10 @@ ASAP7 block of 167.4 x 216.54 um with 15 SRAM macros. These notes give what the
 chip team needs to place, connect and time it. The ports and registers are in
 the HLE interface, and the design behind them in the HLE specification.
 
-The figures below come from sign-off run S4 on layout F4 (flow of commit
-015fafd, final stage of commit c021b55) and from the hand-off views written
-from the same final database. The block is not signed off. Run S4 leaves one
-tie net of 465 pins at 5.2 ns of slew, which the next layout splits, and the
-eclk low phase with the layout's delays is 0.432 ns at SS against 0.440 ns.
+The figures below come from sign-off run S5 on layout F5, the database of
+release 1.0 (SIGNOFF PASS), and from the hand-off views written from it. The
+eclk low phase with the layout's delays is 0.432 ns at SS against the
+specification's 0.440 ns, which stays open (see the clocks below).
 
 Views
 -----
@@ -132,24 +131,24 @@ registers through the selector and root gates (limit 420 ps):
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run S4, F4)
+   * - Figure (run S5, F5)
      - SS
      - FF
    * - eclk insertion, latest register
-     - 331.3 ps
-     - 217.6 ps
+     - 330.2 ps
+     - 218.5 ps
    * - eclk skew over all 15,603 registers
-     - 53.8 ps
-     - 38.7 ps
+     - 53.9 ps
+     - 40.2 ps
    * - eclk mean arrival at the port registers
      - 303.8 ps
      - 196.9 ps
    * - eclk port register furthest from the mean (2,148 registers)
-     - 22.6 ps
-     - 17.6 ps
+     - 22.5 ps
+     - 15.4 ps
    * - lclk mean arrival, furthest port register (215)
-     - 218.7 ps, 15.7 ps
-     - 140.9 ps, 12.1 ps
+     - 217.3 ps, 14.8 ps
+     - 139.5 ps, 10.9 ps
    * - cclk mean arrival, furthest port register (57)
      - 94.1 ps, 1.3 ps
      - 58.8 ps, 1.4 ps
@@ -194,33 +193,32 @@ their own corner:
 .. list-table::
    :header-rows: 1
 
-   * - Clock (F4 views)
+   * - Clock (F5 views)
      - SS early / late / mean (ps)
      - FF early / late / mean (ps)
    * - eclk, full
-     - 274.9 / 321.5 / 298.3
-     - 180.8 / 207.4 / 194.1
+     - 274.6 / 321.8 / 298.3
+     - 179.9 / 208.5 / 194.2
    * - eclk, econ
-     - 276.8 / 319.6 / 297.9
-     - 180.8 / 207.4 / 194.1
+     - 274.6 / 321.8 / 297.9
+     - 179.9 / 208.5 / 194.2
    * - lclk
-     - 183.8 / 214.9 / 196.5
-     - 122.8 / 141.8 / 132.3
+     - 183.0 / 214.0 / 195.2
+     - 121.5 / 140.4 / 131.0
    * - cclk
-     - 82.0 / 95.5 / 88.7
-     - 52.2 / 60.1 / 56.2
+     - 82.0 / 95.6 / 88.8
+     - 52.1 / 60.2 / 56.2
 
 To time the block through a model, place the external delays on a clock with
 this latency (early and late), and propagate the real clock to the model's
 clock pin. OpenSTA subtracts the model's clock-tree path from an ideal clock
 at the pin, which puts every input check about one insertion delay early. The
 models carry no OCV derate and one clock-to-output time, the late one, so
-their hold figures at the outputs are optimistic. On F4 the models read up to
-30.6 ps more lclk setup slack than the flat block's port paths at SS (17.9 ps
-at FF) and 10.8 ps more lclk hold slack, so lclk figures from the models must
-not be used without margin. Their eclk and cclk setup figures are 26 to 53 ps
-pessimistic. The comparison is in the record of run S4 and, for F3, in the
-record of the F3 views.
+their hold figures at the outputs are optimistic. On F5 the models read up to
+30.2 ps more lclk setup slack than the flat block's port paths at SS (18.1 ps
+at FF) and 11.3 ps more lclk hold slack, so lclk figures from the models must
+not be used without margin. Their eclk and cclk setup figures are 26 to 49 ps
+pessimistic. The comparison is in the record of run S5.
 
 Mode change
 -----------
@@ -296,7 +294,7 @@ and the chip's drop adds to it.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run S4, F4)
+   * - Figure (run S5, F5)
      - Value
    * - IR drop, VDD
      - 1.99% (13.9 mV), at an ingress FIFO macro
@@ -305,7 +303,7 @@ and the chip's drop adds to it.
    * - Power at the sustained-search workload, full, TT
      - 122.5 mW, of which macros 84.2 mW and clock 11.7 mW
    * - Standard-cell power, searching and idle (link idle, full, TT)
-     - 48.2 mW and 4.0 mW (8.4%)
+     - 48.1 mW and 4.0 mW (8.4%)
 
 The requirements assume 2 mW a macro at 1066 MHz. Sign-off's activity gives
 the macros more (up to 8 mW for a FIFO macro), and the IR figures above use
@@ -321,7 +319,7 @@ are bypassed. ``scan_en`` at 1 shifts the chains, and it is held at 0 in the
 functional modes.
 
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 16,000 scan flops in
-chains of 1,000 (run S4). ASAP7's scan flop has only an inverted output,
+chains of 1,000 (run S5). ASAP7's scan flop has only an inverted output,
 so a chain inverts its data once for every flop. In shift mode the tester
 drives and samples every port on ``tclk`` with 2 ns of external delay from the
 mean arrival.
@@ -331,11 +329,11 @@ Known limits
 
 - Full search rate needs a memory latency of 18 cycles or less. Above that
   the rate is about f(eclk) x 32 / (L + 14).
-- The block is not signed off. Run S4 leaves the slew of one tie net of 465
-  pins open, and the eclk low phase with the layout's delays on the clock
-  cone is 0.432 ns at SS against 0.440 ns.
+- The eclk low phase with the layout's delays on the clock cone is 0.432 ns
+  at SS against 0.440 ns (runs/eclk_pulse_sdf.rst), so a source duty error
+  reaches the registers with 8 ps less than the specification allows.
 - The macro models are typical only, so timing through them, macro power and
   IR drop are estimates.
-- The views were written and read back on the final F4 database of run S4.
+- The views were written and read back on the final F5 database of run S5.
 - Not run: timing of the block inside a chip netlist, and any corner other
   than SS, TT and FF at sign-off and SS and FF for the views.
