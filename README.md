@@ -24,8 +24,9 @@ clone from an empty build folder (run S5) gives `SIGNOFF PASS hle: 28
 passed`, and every own check of `make check-own` passes. The run started
 at commit 6ed1373. During detailed routing its checkout was moved to commit
 3ef6462, which changes no stage input and takes the settled rows out of the
-pending list, so the ECO, the final stage and sign-off ran there. runs/signoff.csv is that run's record, and runs/closure_s5.rst
-says how it was made.
+pending list, so the ECO, the final stage and sign-off ran there.
+runs/signoff.csv is that run's record, and runs/closure_s5.rst says how it
+was made.
 
 Two own checks outside `make signoff` stay open in `signoff/pending`:
 
