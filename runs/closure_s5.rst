@@ -225,8 +225,9 @@ Views and other checks on F5
   the figures with the runs/signoff.csv of run S3 that the commit still
   held. The release run of the commit that holds S5's record is in
   doc/release_1.0.rst.
-- ``.ci/run`` from a clean clone of commit 97765c4 with an empty HOME passed
-  in 1,299 s, while the layout run shared the machine.
+- ``.ci/run`` from a clean clone with an empty HOME passed in 1,299 s at
+  commit 97765c4, while the layout run shared the machine, and in 783 s at
+  commit 58788c3.
 
 Not run
 -------

@@ -63,7 +63,7 @@ c6d2b9c.
 | Switch test on the routed netlist | no eclk pulse under 440 ps, results match | pass, 10 of 10 runs, shortest phase 0.469 ns (zero-delay); 0.432 ns at SS with SDF on the clock cone (open) | pass, zero-delay |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` passes in 22 minutes with an empty HOME (commit 97765c4, beside a layout run) | 18 minutes |
+| CI | about 20 minutes | `.ci/run` passes in 13 minutes with an empty HOME (commit 58788c3) | 18 minutes |
 
 runs/closure_s5.rst, runs/closure_s4.rst and runs/second_pass_e22.rst give
 the causes found and fixed on the way, runs/runs.csv lists every run.
