@@ -85,11 +85,9 @@ Sign-off
 - ``make signoff`` (run S5): ``SIGNOFF PASS hle: 28 passed; not applicable:
   frozen, antenna, rebuilt, levels, faults, record``, and ``check-own: PASS``.
 - ``signoff run signoff/hle.toml --release`` on the F5 database, from a clean
-  clone of commit 9e64601: 28 groups pass and record fails, because that
-  commit still held run S3's figures in runs/signoff.csv (``fail
-  cell_area_um2: 11912, recorded as 11364``). The release run of commit
-  038edec, which holds run S5's record, had not ended at the time of this
-  commit.
+  clone of commit 038edec, which holds run S5's record: ``SIGNOFF PASS hle:
+  29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The
+  commits after it change documents and records only.
 
 Known limits and open rows
 --------------------------

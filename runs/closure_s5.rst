@@ -223,8 +223,8 @@ Views and other checks on F5
 - ``signoff run signoff/hle.toml --release`` in a clean clone of commit
   9e64601 with the S5 database passed every group but record, which compared
   the figures with the runs/signoff.csv of run S3 that the commit still
-  held. The release run of the commit that holds S5's record is in
-  doc/release_1.0.rst.
+  held. The release run of commit 038edec, which holds S5's record, gives
+  ``SIGNOFF PASS hle: 29 passed`` (50 minutes at ``-j 4``).
 - ``.ci/run`` from a clean clone with an empty HOME passed in 1,299 s at
   commit 97765c4, while the layout run shared the machine, and in 783 s at
   commit 58788c3.

@@ -41,3 +41,4 @@ route_f4,015fafd,22,detailed route,,,,,,0,0,,,closure_s4.rst
 signoff_s4b,015fafd,22,sign-off groups on the F4 route before the ECO,-16.2,,,,-13.5,0,,,70829,closure_s4.rst
 signoff_s4,c021b55,22,final and sign-off (SIGNOFF FAIL: tie net slew; stale pending rows),16.1,77.7,6847.0,0,5.2,0,0,11891.5,70889,closure_s4.rst
 signoff_s5,3ef6462,22,final and sign-off (SIGNOFF PASS hle; flow of 6ed1373),11.2,83.0,6834.8,0,5.1,0,0,11912,71368,closure_s5.rst
+release_s5,038edec,22,sign-off --release on F5 (SIGNOFF PASS hle; 29 groups),11.2,83.0,6834.8,0,5.1,0,0,11912,71368,closure_s5.rst
