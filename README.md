@@ -19,10 +19,10 @@ The picture is the final database of layout F5 (run S5), drawn by
 ## Status
 
 **Release 1.0** (doc/release_1.0.rst), with `signoff run --release` passing
-at commit 038edec. Layout F5 is signed off by the
-sign-off command: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh
-clone from an empty build folder (run S5) gives `SIGNOFF PASS hle: 28
-passed`, and every own check of `make check-own` passes. The run started
+at commit 038edec. Layout F5 is signed off by the sign-off command:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone from an
+empty build folder (run S5) gives `SIGNOFF PASS hle: 28 passed`, and every
+own check of `make check-own` passes. The run started
 at commit 6ed1373. During detailed routing its checkout was moved to commit
 3ef6462, which changes no stage input and takes the settled rows out of the
 pending list, so the ECO, the final stage and sign-off ran there.
