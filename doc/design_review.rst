@@ -6,7 +6,8 @@ requirements and the plan alone. Each finding below comes with a concrete
 failing case. Rows R1 to R12 and R13 come from the first
 review, S1 to S5 from the second. Every fix is in the plan, the
 specification and the HLE interface. Row M1 is a fault of the RTL that the
-mutant check found later.
+mutant check found later, and row C1 one that the simulation of the routed
+clock cone with its delays found.
 
 The status names the runs that exercise each fix and pass on the current RTL,
 or says what is still open and why. Bench runs are named by their arguments
@@ -285,3 +286,15 @@ specification).
      - Clean runs of the mutant check, on the RTL as Yosys reads it.
      - passed: the clean runs pass on the Yosys reading. Before the fix the
        stash, update, order and switch runs failed there.
+   * - C1
+     - With the layout's delays at SS, the selector's OR3 falls 25 ps slower
+       than it rises, and the steady full-mode eclk low phase is 0.432 ns
+       against 0.440 ns (``make eclk-pulse-sdf`` on layout F5, run S5).
+     - high
+     - The merge is a NOR3 and an inverter, SLVT NOR3x2 and INVx6 in layout,
+       so that the slow edge of one stage meets the fast edge of the other.
+       A trial copy of F4 with these cells gave 0.464 ns for 5 ps more
+       insertion.
+     - ``make eclk-pulse-sdf`` on the final database at SS and FF, and the
+       bench's switch runs on the new RTL.
+     - open: the run with the new merge has not ended.

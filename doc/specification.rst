@@ -450,7 +450,11 @@ Clocks
      - every register in shift
 
 The selector is built from kit cells: an ICG for each of ``mclk_hi``,
-``mclk_lo`` and ``tclk``, and an OR3 that merges them. Each source's enable is
+``mclk_lo`` and ``tclk``, and a NOR3 and an inverter that merge them. A single
+OR3 in that place falls about 25 ps slower than it rises at the slow corner,
+which shortens every low phase of eclk by as much; in the NOR3 and the
+inverter the slow edge of one stage meets the fast edge of the other (record
+"eclk pulses with the layout's delays", Cause). Each source's enable is
 a register in that source's clock, set only when the select asks for it and the
 other source's enable, synchronized, is off. From any start state the
 handshake first turns both sources off and then turns on the selected one.
@@ -491,7 +495,7 @@ over eclk registers within 80 ps. We budget it as:
 
    * - Part
      - Budget (ps)
-   * - selector (source ICG, OR3) and root gate
+   * - selector (source ICG, NOR3 and inverter) and root gate
      - 130
    * - trunk, north centre to each group, SLVT on M5 and above
      - 170
@@ -627,7 +631,9 @@ Modes
   Both give 15 ns of memory latency.
 - shift: ``test_mode`` is 1, tclk clocks every register, all clock gates are
   open, the reset synchronizers are bypassed, and 16 scan chains of equal
-  length (within one flop) are stitched by location in layout.
+  length (within one flop) are stitched in layout: by location after
+  placement, and again by clock leaf net after the clock tree, so that a
+  chain changes leaf about once per leaf.
 
 Mode change
 ~~~~~~~~~~~

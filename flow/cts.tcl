@@ -1,6 +1,7 @@
 set settings_through cts
 source flow/config.tcl
 source flow/timing.tcl
+source flow/scan.tcl
 set_thread_count $threads
 read_db $build_dir/place.odb
 untie_gate_enables
@@ -18,9 +19,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # HEAD IN SLVT
-# The selector gates, their OR and the root gates take SLVT cells. The OR drives
-# five root gates, and each root gate drives its trunk from the north edge, so
-# both are sized up to keep the trunk's input slew short.
+# The selector gates, their merge (NOR3 and inverter) and the root gates take
+# SLVT cells. The merge's inverter drives five root gates, and each root gate
+# drives its trunk from the north edge, so both are sized up to keep the
+# trunk's input slew short.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match $clock_root_pattern [$inst getName]] && [regexp $clock_root_cells $master]} {
@@ -673,6 +675,11 @@ foreach inst $head_cells {
   $inst setPlacementStatus FIRM
 }
 check_placement
+
+# SCAN CHAINS BY LEAF
+# The chains are stitched again now that each flop's leaf net and clock arrival
+# are known (flow/scan.tcl).
+scan_restitch_by_leaf
 
 # SCAN ENABLE AND TEST MODE
 # repair_design leaves nets that end on clock-gate pins alone, so the scan

@@ -49,15 +49,15 @@ proc walk {driver net depth} {
   }
 }
 
-# The selector's OR is where eclk is defined, as in the constraints.
+# The selector's output inverter is where eclk is defined, as in the constraints.
 set roots {}
 foreach inst [$block getInsts] {
-  if {[string match *clock_select* [$inst getName]] && [string match OR* [[$inst getMaster] getName]]} {
+  if {[string match *clock_select*eclk_driver [$inst getName]] && [string match INV* [[$inst getMaster] getName]]} {
     lappend roots $inst
   }
 }
 if {[llength $roots] != 1} {
-  error "image: expected one OR in the clock selector, found [llength $roots]"
+  error "image: expected one eclk driver in the clock selector, found [llength $roots]"
 }
 set root [lindex $roots 0]
 puts $output "root [$root getName] [[$root getMaster] getName] [centre $root] -1 -"

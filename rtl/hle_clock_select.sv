@@ -21,6 +21,7 @@ module hle_clock_select (
   logic high_gated;
   logic low_gated;
   logic test_gated;
+  logic merged_n;
 
   // SIDE TEST MUXES
   hle_clock_mux u_high_side_mux (
@@ -101,10 +102,20 @@ module hle_clock_select (
     .GCLK (test_gated)
   );
 
-  OR3x2_ASAP7_75t_L u_merge (
+  // MERGE
+  // An inverting merge and an inverter. A single OR3 falls about 25 ps slower
+  // than it rises at the slow corner, which shortens every low phase of eclk
+  // by as much; in the NOR3 and the inverter the slow edge of one stage meets
+  // the fast edge of the other.
+  NOR3x2_ASAP7_75t_L u_merge (
     .A (high_gated),
     .B (low_gated),
     .C (test_gated),
+    .Y (merged_n)
+  );
+
+  INVx6_ASAP7_75t_L u_eclk_driver (
+    .A (merged_n),
     .Y (eclk)
   );
 

@@ -7,10 +7,13 @@ create_clock -name lclk -period 888 [get_ports lclk]
 create_clock -name cclk -period 5000 [get_ports cclk]
 
 # ENGINE CLOCK
-# eclk starts at the OR of the glitch-free selector and follows the source that
-# the mode selects.
-set selector_or [get_cells -filter "ref_name =~ OR*" *clock_select*]
-set selector_out [get_pins -of_objects $selector_or -filter "direction == output"]
+# eclk starts at the output inverter of the glitch-free selector's merge and
+# follows the source that the mode selects.
+set selector_driver [get_cells -filter "ref_name =~ INV*" *clock_select*eclk_driver]
+if {[llength $selector_driver] != 1} {
+  error "hle_common.sdc: the selector's eclk driver is not found"
+}
+set selector_out [get_pins -of_objects $selector_driver -filter "direction == output"]
 create_generated_clock -name eclk -combinational \
   -source [get_ports $eclk_source] -master_clock $eclk_source $selector_out
 

@@ -4,7 +4,8 @@ set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_cluster_size 16                ;# smaller clusters than the default, for skew
 set cts_cluster_diameter 40
 set clock_head_sizes {
-  u_clocks.u_clock_select.u_merge OR3x4_ASAP7_75t_SL
+  u_clocks.u_clock_select.u_merge NOR3x2_ASAP7_75t_SL
+  u_clocks.u_clock_select.u_eclk_driver INVx6_ASAP7_75t_SL
   u_clocks.u_free_gate ICGx5_ASAP7_75t_SL
   u_clocks.u_free_buffer BUFx6f_ASAP7_75t_SL
   u_clocks.u_issue_gate.u_gate ICGx5_ASAP7_75t_SL
@@ -25,6 +26,9 @@ set eclk_skew_target_ps 40
 set balance_buffer BUFx8_ASAP7_75t_SL
 set balance_buffer_ps 22
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
+
+# SCAN CHAIN ORDER
+set scan_order_bin_flops 128           ;# flops taken latest clock first, along the serpentine
 
 # SCAN ENABLE AND TEST MODE TREES
 set scan_tree_ports {scan_en test_mode}

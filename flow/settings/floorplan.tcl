@@ -21,9 +21,9 @@ set fifo_row_gap 4.0
 set stash_channel 10.0                 ;# beside each stash pin edge
 set clock_root_gap 24.0                ;# between the stash pairs, below the clock pins
 set m4_pitch 0.048
-set clock_root_pattern u_clocks.*     ;# selector gates and OR, free and root gates
-set clock_root_cells {^(ICG|OR3|BUF)}
-set clock_root_count 9
+set clock_root_pattern u_clocks.*     ;# selector gates and merge, free and root gates
+set clock_root_cells {^(ICG|NOR3|INVx6|BUF)}
+set clock_root_count 10
 set clock_root_width 8.0
 
 # PINS
