@@ -42,3 +42,6 @@ signoff_s4b,015fafd,22,sign-off groups on the F4 route before the ECO,-16.2,,,,-
 signoff_s4,c021b55,22,final and sign-off (SIGNOFF FAIL: tie net slew; stale pending rows),16.1,77.7,6847.0,0,5.2,0,0,11891.5,70889,closure_s4.rst
 signoff_s5,3ef6462,22,final and sign-off (SIGNOFF PASS hle; flow of 6ed1373),11.2,83.0,6834.8,0,5.1,0,0,11912,71368,closure_s5.rst
 release_s5,038edec,22,sign-off --release on F5 (SIGNOFF PASS hle; 29 groups),11.2,83.0,6834.8,0,5.1,0,0,11912,71368,closure_s5.rst
+cts_t7a,714eaae,22,clock tree trial on F5's placement with chains stitched again by leaf (shift hold failing at FF 1815 against 3943),,,6800.3,,,,,,,closure_s7.rst
+cts_t7b,714eaae,22,clock tree trial of the NOR3 merge and leaf chains at 4 threads (eclk skew 62.2 ps SS),-214.4,65.8,6789.6,-49418.8,-63.0,,,,,closure_s7.rst
+repeat_s6,c351ff9,22,second make signoff of the S5 flow from an empty folder (databases equal to S5's byte for byte from floorplan to the second full ECO round; stopped in the shift ECO),0.2,,,,19.0,0,,,,closure_s7.rst
