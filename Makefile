@@ -29,6 +29,7 @@ REPAIR_INPUTS := flow/repair.tcl flow/timing.tcl flow/config.tcl flow/settings/r
 GRT_INPUTS := flow/grt.tcl flow/timing.tcl flow/config.tcl flow/settings/grt.tcl $(SDC_FILES)
 ROUTE_INPUTS := flow/route.tcl flow/config.tcl flow/settings/route.tcl
 ECO_INPUTS := flow/eco.tcl flow/timing.tcl flow/config.tcl flow/settings/eco.tcl $(SDC_FILES)
+ECO_VT_INPUTS := flow/eco_vt.tcl flow/settings/eco_vt.tcl flow/timing.tcl flow/config.tcl $(SDC_FILES)
 FINAL_INPUTS := flow/finish.tcl flow/config.tcl
 FINAL_DIR := $(FLOW_BUILD)/final
 
@@ -72,7 +73,7 @@ define reports
 	exit $$failed
 endef
 
-.PHONY: all libs synth floorplan pdn place cts repair grt route eco final gds images reports check-floorplan early clean-flow
+.PHONY: all libs synth floorplan pdn place cts repair grt route eco eco-vt final gds images reports check-floorplan early clean-flow
 
 all: final
 
@@ -149,8 +150,15 @@ eco: route
 	$(call stage,eco,$(ECO_INPUTS) $(FLOW_BUILD)/eco_shift_spef.sha,$(call ECO_ROUND,eco_again,eco,shift))
 	@grep -h '^eco:' $(FLOW_BUILD)/logs/eco_full.log $(FLOW_BUILD)/logs/eco_again.log $(FLOW_BUILD)/logs/eco.log
 
-final: eco
-	$(call stage,final,$(FINAL_INPUTS) $(FLOW_BUILD)/eco.sha,$(OPENROAD) -exit flow/finish.tcl)
+# Slew left by the ECO rounds' routing, on the extraction of the shift round's
+# database: drivers to SLVT in place, or the stage stops.
+eco-vt: eco
+	$(call stage,eco_vt_spef,scripts/extract_spef.tcl $(FLOW_BUILD)/eco.sha,$(call ECO_EXTRACT,eco))
+	$(call stage,eco_vt,$(ECO_VT_INPUTS) $(FLOW_BUILD)/eco_vt_spef.sha,$(OPENROAD) -exit flow/eco_vt.tcl)
+	@grep -h '^eco_vt:' $(FLOW_BUILD)/logs/eco_vt.log
+
+final: eco-vt
+	$(call stage,final,$(FINAL_INPUTS) $(FLOW_BUILD)/eco_vt.sha,$(OPENROAD) -exit flow/finish.tcl)
 	$(call stage,final_spef,scripts/extract_spef.tcl $(FLOW_BUILD)/final.sha,VIEW_DB=$(FINAL_DIR)/hle.odb VIEW_DIR=$(FINAL_DIR) $(OPENROAD) -exit scripts/extract_spef.tcl)
 	$(MAKE) gds
 	$(call reports,final)

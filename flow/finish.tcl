@@ -1,6 +1,6 @@
 source flow/config.tcl
 set_thread_count $threads
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_vt.odb
 set final_dir $build_dir/final
 file mkdir $final_dir
 

@@ -56,3 +56,79 @@ How the run was made
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, then ``make check-own``
 and ``make eclk-pulse-sdf``, in a fresh clone of commit 714eaae with
 ``build`` linked to an empty folder. The checkout was not moved.
+
+Stages
+------
+
+.. list-table:: Wall time of each stage at 8 threads (``build/flow/stage_times.csv``)
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+     - Note
+   * - synth, floorplan, pdn
+     - 52, 6, 34
+     -
+   * - place
+     - 333
+     -
+   * - cts
+     - 147
+     - chains stitched again: 1,540 of 15,984 links change leaf net
+   * - repair_setup, repair_full, repair
+     - 313, 581, 45
+     - 452 hold buffers in full mode and 840 in shift, against 2,679 and
+       691 in S5 (5,731 s for repair_full)
+   * - grt
+     - 336
+     - no overflow, 1,011.9 mm of wire (973.8 mm in S5); full SS setup
+       +0.1 ps, hold -8.3 ps
+   * - route
+     - 3,148
+     - no violation
+   * - eco_full, eco_again, eco
+     - 6,157, 1,938, see below
+     - with their extractions of 33 to 35 s
+
+.. list-table:: ECO rounds, the flow's own figures before each round
+   :header-rows: 1
+
+   * - Round
+     - Setup (ps)
+     - Hold (ps)
+     - Slew misses
+     - Cells changed
+     - Nets routed again
+   * - full, first
+     - -23.4
+     - -22.8
+     - 61
+     - 483
+     - 2,464
+   * - full, second
+     - +6.1
+     - -3.6
+     - 6
+     - 50
+     - 306
+   * - shift
+     - +6,789.4
+     - -14.2
+     - 2
+     - 9
+     - 13
+
+The first full round took 103 minutes. Its detailed route stopped twice on
+a pin without an access point (DRT-1231, on ``flight_key[436]`` SE and
+``pending[475]`` SI), and the stage routed those cells' nets again each time,
+as it is written to. The third route then stayed at 199 violations from its
+fourth iteration to its last (70 shorts, 71 end-of-line keep-outs, 26
+spacings, 40 of them against the VDD or VSS straps, spread over the core),
+and the stage wrote its database with them: the ECO stage does not judge
+the router's result. The second round had timing to repair, routed 306 nets
+again and ended with no violation. A trial that took the 171 signal nets of
+the report off the first round's database and routed them again was
+stopped once the second round was clean. That the first round's violations
+were cleared is a consequence of the second round having work, not of a
+check; a later flow should route again, or stop, when an ECO route ends
+with violations.
