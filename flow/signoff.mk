@@ -172,6 +172,7 @@ $(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS_DIR)/hle.v $(VIEW_SPEFS) $(VIEW_SDCS) scri
 	mv $@.part $@
 
 $(VIEW_CHECK_DIR)/model_%/timing.txt: $(VIEWS_DIR)/lib/hle_%.lib $(VIEWS_DIR)/hle.v $(VIEW_SDCS) scripts/model_top.tcl
+	@mkdir -p $(VIEW_CHECK_DIR)
 	MODEL_LIB=$(VIEWS_DIR)/lib/hle_$*.lib MODEL_NETLIST=$(VIEWS_DIR)/hle.v \
 	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$(word 1,$(subst _, ,$*)).sdc MODEL_OUT=$(VIEW_CHECK_DIR)/model_$* \
 	  sta -no_splash -no_init -exit scripts/model_top.tcl > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 \
