@@ -297,4 +297,8 @@ specification).
        insertion.
      - ``make eclk-pulse-sdf`` on the final database at SS and FF, and the
        bench's switch runs on the new RTL.
-     - open: the run with the new merge has not ended.
+     - passed on layout F7 (run S7): ``make eclk-pulse-sdf`` gives a
+       shortest phase of 0.462 ns at SS and 0.466 ns at FF, and each of its
+       four bad inputs fails. ``tests/run_eclk_pulse.sh`` passes on the new
+       RTL and the bench passes in sign-off. F7 itself is not signed off (the
+       clocks row of the pending list).

@@ -9,7 +9,10 @@ the HLE interface, and the design behind them in the HLE specification.
 The figures below come from sign-off run S5 on layout F5, the database of
 release 1.0 (SIGNOFF PASS), and from the hand-off views written from it. The
 eclk low phase with the layout's delays is 0.432 ns at SS against the
-specification's 0.440 ns, which stays open (see the clocks below).
+specification's 0.440 ns, which stays open for release 1.0 (see the clocks
+below). The RTL after release 1.0 merges the selector's sources with a NOR3
+and an inverter (design review C1); its layout F7 gives 0.462 ns, and is not
+signed off (runs/closure_s7.rst).
 
 Views
 -----

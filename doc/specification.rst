@@ -761,7 +761,10 @@ Placed on a development database, the utilization is 58.5% after repair,
 against the 52% of the sizing, since repair adds buffers and upsizes cells.
 The outline is fixed from the synthesis at RTL freeze. The RTL is frozen at
 commit c6d2b9c, with this outline, and from then on an RTL change needs a
-reason from a report, a review or a failing test in its commit. The flow
+reason from a report, a review or a failing test in its commit. The one
+change since, the selector's inverting merge (commit 714eaae), comes from
+the failing eclk pulse check with the layout's delays (design review C1),
+and adds one cell to synthesis. The flow
 holds the core at this size whatever a later synthesis measures. The tallest
 macro, a stash way at 84.0 um, is 40% of the height, and
 the two stash pairs side by side take 4 x 16.72 = 66.9 um of the width.

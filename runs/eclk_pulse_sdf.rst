@@ -290,6 +290,30 @@ constraints (which now finds the OR cell), and the tree settings that size
 and count the clock root cells. That is a change of the frozen RTL and its
 plan, so it waits for a design review and a full layout run.
 
+Layout F7 with the inverting merge
+----------------------------------
+
+The NOR3 and inverter went into the RTL at commit 714eaae (design review row
+C1) and through a full layout, run S7. ``make eclk-pulse-sdf`` on the final
+F7 database (``build/flow/final`` of the run, cone of 103 cells with 10
+boundary registers) passes:
+
+.. code-block:: text
+
+   net            slow                     slow, switches           fast                     fast, switches
+   selected_clk   0.466 0.470              0.466 0.470              0.467 0.469              0.467 0.469
+   eclk           0.475 0.462              0.475 0.462              0.467 0.469              0.467 0.469
+   clk_issue      0.471 0.465              0.471 0.465              0.466 0.469              0.466 0.469
+   clk_compare    0.466 0.470              0.466 0.470              0.467 0.470              0.467 0.470
+   clk_lock       0.471 0.465              0.471 0.465              0.467 0.469              0.467 0.469
+   clk_insert     0.468 0.467              0.468 0.467              0.467 0.469              0.467 0.469
+   ECLK PULSE SDF PASS: shortest phase slow 0.462 ns, fast 0.466 ns, limit 0.440 ns, clock cone only
+
+The four bad inputs fail on F7 as on F3 and F4 (forced glitch: 3 errors;
+limit of 0.480 ns: 50,960 errors; select turned back: 38 errors, shortest
+phase 0.051 ns; missing SDF: one SDF message). The shortest phase moved
+from 0.432 ns on F5 to 0.462 ns at SS; the trial on F4 had given 0.464 ns.
+
 Not checked
 -----------
 

@@ -45,3 +45,5 @@ release_s5,038edec,22,sign-off --release on F5 (SIGNOFF PASS hle; 29 groups),11.
 cts_t7a,714eaae,22,clock tree trial on F5's placement with chains stitched again by leaf (shift hold failing at FF 1815 against 3943),,,6800.3,,,,,,,closure_s7.rst
 cts_t7b,714eaae,22,clock tree trial of the NOR3 merge and leaf chains at 4 threads (eclk skew 62.2 ps SS),-214.4,65.8,6789.6,-49418.8,-63.0,,,,,closure_s7.rst
 repeat_s6,c351ff9,22,second make signoff of the S5 flow from an empty folder (databases equal to S5's byte for byte from floorplan to the second full ECO round; stopped in the shift ECO),0.2,,,,19.0,0,,,,closure_s7.rst
+signoff_s7,714eaae,22,final and sign-off of F7 before the slew stage (SIGNOFF FAIL: clocks TT clock-pin slew 117.7 ps on 9 pins; electrical 330.3 ps on 2 pins),14.4,48.9,6791.8,0,2.7,0,0,11488,67096,closure_s7.rst
+signoff_s7b,314e1b9,22,slew stage and final on S7's build folder and sign-off of F7 (SIGNOFF FAIL: clocks; 27 passed),14.4,48.9,6791.8,0,2.7,0,0,11488,67096,closure_s7.rst

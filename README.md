@@ -11,63 +11,74 @@ shift, with about 50,000 cells and 15 SRAM macros, by our own Yosys and
 OpenROAD scripts driven by make.
 
 
-![HLE final layout F5: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
+![HLE layout F7: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
 
-The picture is the final database of layout F5 (run S5), drawn by
-`make images`. Its eclk tree is in runs/clock_tree_f5.png.
+The picture is the final database of layout F7 (run S7), drawn by
+`make images`. Its eclk tree is in runs/clock_tree_f7.png, and F5's in
+runs/clock_tree_f5.png.
 
 ## Status
 
-**Release 1.0** (doc/release_1.0.rst), with `signoff run --release` passing
-at commit 038edec. Layout F5 is signed off by the sign-off command:
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone from an
-empty build folder (run S5) gives `SIGNOFF PASS hle: 28 passed`, and every
-own check of `make check-own` passes. The run started
-at commit 6ed1373. During detailed routing its checkout was moved to commit
-3ef6462, which changes no stage input and takes the settled rows out of the
-pending list, so the ECO, the final stage and sign-off ran there.
-runs/signoff.csv is that run's record, and runs/closure_s5.rst says how it
-was made.
+**Release 1.0** (doc/release_1.0.rst) is layout F5 of run S5, signed off:
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder
+gave `SIGNOFF PASS hle: 28 passed`, every own check passed, and
+`signoff run --release` passed at commit 038edec. Its checkout moved once
+during detailed routing, to a commit that changes no stage input
+(runs/closure_s5.rst). runs/signoff.csv is still that run's record. A second
+`make signoff` of the same flow from an empty folder (run S6) gave
+databases equal to S5's byte for byte from the floorplan to the second ECO
+round, and was stopped in the shift round to free memory.
 
-Two own checks outside `make signoff` stay open in `signoff/pending`:
+**Layout F7** (run S7, runs/closure_s7.rst) is what the current commit
+builds, and it is **not signed off**. It carries three changes: the eclk
+selector merges its sources with a NOR3 and an inverter in place of an OR3
+(design review C1), the scan chains are stitched again by clock leaf after
+the tree, and a slew stage after the ECO rounds gives a driver its SLVT twin
+where routing left a pin over the limit. The run went from synthesis to the
+shift ECO round at commit 714eaae; its first sign-off failed electrical (two
+pins at 330.3 ps) and clocks. The slew stage (commit 314e1b9) and the final
+stage then ran in a copy of that build folder, and sign-off of the result
+gives `SIGNOFF FAIL hle: 27 passed; failed: clocks`. The one open group is clocks: nine register clock pins
+of one leaf net read 117.7 ps of slew at TT against 60 ps, since that net's
+routing stays on M2 and M3 for 111 um (row clocks in `signoff/pending`).
+With the layout's delays the eclk low phase is now 0.462 ns at SS against
+0.440 ns (`make eclk-pulse-sdf` passes; it failed at 0.432 ns on F5), and
+the hold buffers at scan inputs fell from 5,653 to 360.
 
-- With the layout's delays (`make eclk-pulse-sdf`, the clock cone in Icarus)
-  the steady full-mode eclk low phase is 0.432 ns at SS against 0.440 ns,
-  because the selector's OR3 falls 25 ps slower than it rises. No mode
-  change gives a shorter phase, and the zero-delay switch test on the whole
-  routed netlist passes. A trial with an inverting merge gave 0.464 ns
-  (runs/eclk_pulse_sdf.rst), which needs a change of the frozen RTL.
-- The Liberty models read lclk up to 30.2 ps optimistic against the flat
-  block, since write_timing_model leaves out the OCV derate.
+Open in `signoff/pending`: clocks on F7, and model_top (the Liberty models
+read lclk up to 31.5 ps optimistic against the flat block, since
+write_timing_model leaves out the OCV derate).
 
-The table comes from run S5's sign-off of F5 and from the own checks on the
-same database, with F3 (run S3) for comparison. The RTL is frozen at commit
-c6d2b9c.
+The table gives F5 (signed off) and F7 (open), each from its run's sign-off
+and own checks on its final database.
 
-| Target | Limit | F5, run S5 (final) | F3, run S3 (final) |
+| Target | Limit | F5, run S5 (signed off) | F7, run S7 (open) |
 |---|---|---|---|
 | Search rate, full, L = 16 | at least 1,066 M/s | 1,066.1 M/s | 1,066.1 M/s |
 | Search latency, FIFO to FIFO | at most L + 9 cycles | asserted in every run; 30.0 ns link to link at L = 16 | the same |
-| Cells | about 50,000 | 53,663 synthesized (register copies kept), 71,368 final | 50,111 synthesized, 67,109 final |
-| RTL to netlist (rtl group) | every register paired | pass | 1,612 RTL registers unpaired |
-| eclk insertion | at most 420 ps | 330.2 ps slow, 218.5 ps fast | 358.9 ps slow, 244.4 ps fast |
-| eclk skew | at most 80 ps | 53.9 ps slow, 40.2 ps fast | 93.1 ps slow, 71.1 ps fast |
-| Clock-pin slew, TT | at most 60 ps | 36.2 ps | 116.4 ps on 29 of 14,439 pins |
-| Slew, data pins | at most 320 ps | 287 ps worst, at SS | 403 ps on 27 clock-gate SE pins at SS |
-| Setup, SS | 0 ps | full +11.2 ps, econ +83.0 ps, shift +6.8 ns | full -2.9 ps on 2 endpoints |
-| Hold and removal, SS, TT and FF | 0 ps | met, worst +5.1 ps at FF | met |
-| SLVT share | at most 32% | 3.58% | 5.15% |
-| Idle standard-cell power | at most 15% of searching | 8.4% (4.036 of 48.143 mW) | 8.1% (3.723 of 45.881 mW) |
-| Static IR drop | at most 3% | VDD 1.99%, VSS 2.31% | VDD 1.99%, VSS 2.92% |
-| Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2), 63.6% final | the same outline |
+| Cells | about 50,000 | 53,663 synthesized (register copies kept), 71,368 final | 53,664 synthesized, 67,096 final |
+| RTL to netlist (rtl group) | every register paired | pass | pass |
+| eclk insertion | at most 420 ps | 330.2 ps slow, 218.5 ps fast | 363.9 ps slow, 240.8 ps fast |
+| eclk skew | at most 80 ps | 53.9 ps slow, 40.2 ps fast | 67.1 ps slow, 43.5 ps fast |
+| Clock-pin slew, TT | at most 60 ps | 36.2 ps | **117.7 ps on 9 of 16,010 pins** (open) |
+| Slew, data pins | at most 320 ps | 287 ps worst, at SS | 314.3 ps worst, at SS (after the slew stage) |
+| Setup, SS | 0 ps | full +11.2 ps, econ +83.0 ps, shift +6.8 ns | full +14.4 ps, econ +48.9 ps, shift +6.8 ns |
+| Hold and removal, SS, TT and FF | 0 ps | met, worst +5.1 ps at FF | met, worst +2.7 ps at FF |
+| SLVT share | at most 32% | 3.58% | 4.77% |
+| Idle standard-cell power | at most 15% of searching | 8.4% (4.036 of 48.143 mW) | 8.1% (4.083 of 50.487 mW) |
+| Static IR drop | at most 3% | VDD 1.99%, VSS 2.31% | VDD 1.99%, VSS 1.94% |
+| Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2), 63.6% final | the same outline, 62.4% final |
 | DRC, LVS | no class beyond a stock block's; clean | pass | pass |
-| Switch test on the routed netlist | no eclk pulse under 440 ps, results match | pass, 10 of 10 runs, shortest phase 0.469 ns (zero-delay); 0.432 ns at SS with SDF on the clock cone (open) | pass, zero-delay |
+| eclk pulses | none under 440 ps | switch test 10 of 10 (zero-delay); 0.432 ns at SS with SDF on the clock cone | switch test 10 of 10 (zero-delay); 0.462 ns at SS with SDF on the clock cone |
+| Scan-input hold buffers | no limit; the fewer the better | 5,653 of 9,931 | 360 of 5,035 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` passes in 13 minutes with an empty HOME (commit 58788c3) | 18 minutes |
+| CI | about 20 minutes | `.ci/run` in 13 minutes, empty HOME (commit 58788c3) | `.ci/run` in 16 minutes, empty HOME (commit 714eaae) |
 
-runs/closure_s5.rst, runs/closure_s4.rst and runs/second_pass_e22.rst give
-the causes found and fixed on the way, runs/runs.csv lists every run.
+runs/closure_s7.rst, runs/closure_s5.rst, runs/closure_s4.rst and
+runs/second_pass_e22.rst give the causes found and fixed on the way,
+runs/runs.csv lists every run, and runs/worst_paths_f5.rst and
+runs/worst_paths_f7.rst the worst path of each mode.
 
 ## Tools
 
@@ -85,7 +96,7 @@ the causes found and fixed on the way, runs/runs.csv lists every run.
 | `.ci/run` | The test command: installs what is missing and runs `make ci` |
 | `make ci` | Bench, coverage and mutants by `signoff`, the reference model's tests, the flow through placement with its macro and supply check, and the early sign-off of the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement with scan chains |
-| `make all` | The flow to the final layout: clock tree, repair, global and detailed routing, ECO, GDS and LEF |
+| `make all` | The flow to the final layout: clock tree with the chains stitched again by leaf, repair, global and detailed routing, ECO rounds, the slew stage, GDS and LEF |
 | `make signoff` | The final layout, `signoff run signoff/hle.toml` on every group, then the own checks (`make check-own`) |
 | `make views` | GDS, LEF, Liberty per mode and corner, SPEF, both netlists and SDC from the final database, each read back (run it after `make signoff`) |
 | `make views-check` | The block timed through its Liberty models in a small top, against the flat block |
