@@ -38,9 +38,11 @@ where routing left a pin over the limit. The run went from synthesis to the
 shift ECO round at commit 714eaae; its first sign-off failed electrical (two
 pins at 330.3 ps) and clocks. The slew stage (commit 314e1b9) and the final
 stage then ran in a copy of that build folder, and sign-off of the result
-gives `SIGNOFF FAIL hle: 27 passed; failed: clocks`. The one open group is clocks: nine register clock pins
-of one leaf net read 117.7 ps of slew at TT against 60 ps, since that net's
-routing stays on M2 and M3 for 111 um (row clocks in `signoff/pending`).
+gives `SIGNOFF FAIL hle: 27 passed; failed: clocks`. The one open group is
+clocks: nine register clock pins of one leaf net read 117.7 ps of slew at
+TT against 60 ps, since that net's routing stays on M2 and M3 for 111 um
+(row clocks in `signoff/pending`). Release 1.0 is rebuilt from commit
+038edec; the current commit builds F7.
 With the layout's delays the eclk low phase is now 0.462 ns at SS against
 0.440 ns (`make eclk-pulse-sdf` passes; it failed at 0.432 ns on F5), and
 the hold buffers at scan inputs fell from 5,653 to 360.
