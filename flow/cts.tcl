@@ -590,7 +590,9 @@ balance_points $leaf_nets $leaf_skew_target_ps
 # Registers that share a net with clock gates or balance buffers come one
 # gate ahead of their neighbours, and a net's balance buffers cannot move them
 # without passing the neighbours (moved[112] on F4's first tree, 17 ps ahead of
-# every other register of eclk). Such registers alone get buffers of their own.
+# every other register of eclk). Such registers alone get buffers of their own,
+# one chain for each group of nearby registers. One buffer at the centre of two
+# groups 30 um apart gave nine registers 117.7 ps of clock slew at TT on F7.
 proc delay_early_registers {target} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -625,25 +627,61 @@ proc delay_early_registers {target} {
         continue
       }
       incr delayed [llength $pins]
-      puts [format "cts: %d registers on %s at %.1f to %.1f ps, latest of eclk %.1f ps, %d buffers" \
-        [llength $pins] $name $earliest $last $latest $count]
-      set xs 0
-      set ys 0
+      set iterms {}
+      set sta_pin {}
       foreach pin $pins {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        incr xs $x
-        incr ys $y
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend iterms $iterm
+        dict set sta_pin $iterm $pin
       }
-      set location [list [expr {$xs / [llength $pins] / 1000.0}] [expr {$ys / [llength $pins] / 1000.0}]]
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $::balance_buffer -net [get_nets -of_objects [lindex $pins 0]] \
-          -load_pins $pins -location $location -buffer_name clkbal_early_${i}_$name -net_name clkbal_early_${i}_$name
+      set groups [split_by_location $iterms $::cts_cluster_size $::leaf_gate_max_span]
+      puts [format "cts: %d registers on %s at %.1f to %.1f ps, latest of eclk %.1f ps, %d buffers for each of %d groups" \
+        [llength $pins] $name $earliest $last $latest $count [llength $groups]]
+      set group_count 0
+      foreach group $groups {
+        incr group_count
+        set group_pins [lmap iterm $group {dict get $sta_pin $iterm}]
+        set xs 0
+        set ys 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          incr xs $x
+          incr ys $y
+        }
+        set location [list [expr {$xs / [llength $group] / 1000.0}] [expr {$ys / [llength $group] / 1000.0}]]
+        for {set i 0} {$i < $count} {incr i} {
+          set buffer_name clkbal_early_${i}_${group_count}_$name
+          insert_buffer -buffer_cell $::balance_buffer -net [get_nets -of_objects [lindex $group_pins 0]] \
+            -load_pins $group_pins -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+        }
       }
     }
   }
   puts "cts: $delayed early registers delayed"
 }
 delay_early_registers $eclk_skew_target_ps
+
+# LEAF SPANS
+set spans {}
+foreach root $root_nets {
+  foreach net [branch_nets [$block findNet $root]] {
+    if {![is_leaf_net $net]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    lappend spans [list [$net getName] $span [llength [$net getITerms]]]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $spans] 0 4] {
+  puts [format "cts: leaf net %s spans %.1f um with %d pins" {*}$entry]
+}
 
 # TRUNK RULE
 # Trunk nets take twice the spacing on M4 to M7, against coupling. Their width
