@@ -26,6 +26,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)/hle_$corner.spef
 }
 
+# Violations in a detailed route's report. A missing report is a failure.
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "eco: no route report $report"
+  }
+  set fh [open $report]
+  set count [regexp -all -line {^violation type:} [read $fh]]
+  close $fh
+  return $count
+}
+
 # VIOLATIONS
 proc violations {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
@@ -158,43 +169,43 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $capacitances > 0} {
   filler_placement $fill_cells
   global_connect
 
-  # The router can stop with DRT-1231 on a pin beside a new cell that has
-  # lost its access point, on a net that the repair did not touch. The pin
-  # is read from this stage's log, its cell's nets lose their wires too, and
-  # the route runs again.
-  set log_file $build_dir/logs/$::env(ECO_TO).log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/reports/eco_${mode}_drc.rpt \
-        -droute_end_iter $route_end_iteration -verbose 1} message]} {
-      break
-    }
+  # ROUTE
+  # The incremental route can stop with DRT-1231 on a pin beside a new cell,
+  # whose access points it does not compute again. Rerouting that cell's nets
+  # and trying again left 199 violations on F7's first round and 8,065 on
+  # F8's, which the later iterations never reduced. A round that stops so, or
+  # ends with a violation, loses every signal and clock wire and is routed
+  # again whole from its guides, as the route stage routes the design. A
+  # violation after that stops the stage.
+  set drc_report $build_dir/reports/$::env(ECO_TO)_drc.rpt
+  file delete $drc_report
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]} {
     flush stdout
-    set pin ""
-    if {[string match *DRT-1231* $message] && $attempt < 6 && [file exists $log_file]} {
-      set fh [open $log_file]
-      foreach line [split [read $fh] "\n"] {
-        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-      }
-      close $fh
-    }
-    if {$pin eq ""} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
-    set inst [[ord::get_db_block] findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ {}} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance for $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    puts "eco: $mode incremental route stopped: $message"
+    set violations -1
+  } else {
+    set violations [route_violations $drc_report]
+  }
+  if {$violations != 0} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr destroyed
       }
     }
-    puts "eco: $pin had no access point, the nets of [$inst getName] are routed again"
+    puts "eco: $mode incremental route left [expr {$violations < 0 ? "a stop" : "$violations violations"}], $destroyed nets routed again whole"
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+    set violations [route_violations $drc_report]
+    if {$violations != 0} {
+      error "eco: $mode route ends with $violations violations ($drc_report)"
+    }
   }
+  puts "eco: $mode route clean"
 } else {
   puts "eco: $mode has nothing to repair, the database is unchanged"
 }
