@@ -137,9 +137,10 @@ route: grt
 # Full mode at both corners, twice, then hold in shift mode, each on parasitics
 # extracted from the database before it. The second full round repairs what
 # the first round's routing changed: after one round sign-off read -65 ps of
-# setup where the round had left none.
-ECO_EXTRACT = VIEW_DB=$(FLOW_BUILD)/$(1).odb VIEW_DIR=$(FLOW_BUILD) $(OPENROAD) -exit scripts/extract_spef.tcl
-ECO_ROUND = ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF=$(FLOW_BUILD) MODE=$(3) $(OPENROAD) -exit flow/eco.tcl
+# setup where the round had left none. Each extraction has a folder of its
+# own, so that a round run again reads its own database's parasitics.
+ECO_EXTRACT = VIEW_DB=$(FLOW_BUILD)/$(1).odb VIEW_DIR=$(FLOW_BUILD)/spef_$(1) $(OPENROAD) -exit scripts/extract_spef.tcl
+ECO_ROUND = ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF=$(FLOW_BUILD)/spef_$(1) MODE=$(3) $(OPENROAD) -exit flow/eco.tcl
 
 eco: route
 	$(call stage,eco_full_spef,scripts/extract_spef.tcl $(FLOW_BUILD)/route.sha,$(call ECO_EXTRACT,route))

@@ -90,7 +90,16 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $capacitances > 0} {
   set pins_before [net_pins]
   global_route -start_incremental
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-  repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
+  # The buffer move can stop with RSZ-0074 on a net whose global route does
+  # not reach every pin (F8's lock-table key copies). The repair then runs
+  # again without that move.
+  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,vt_swap,sizeup,swap,buffer"} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: $mode setup repair stopped ($message), repaired again without buffering"
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,vt_swap,sizeup,swap"
+  }
   repair_timing -hold -hold_margin $eco_hold_margin_ps
 
   # LEGALIZATION OF THE CHANGES

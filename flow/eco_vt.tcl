@@ -22,7 +22,7 @@ foreach lib [concat [corner_libs slow] [corner_macro_libs slow]] {
 }
 set clock_tree_built 1
 read_sdc flow/sdc/hle_full.sdc
-read_spef $build_dir/hle_slow.spef
+read_spef $build_dir/spef_eco/hle_slow.spef
 
 set limit_ps [expr {$eco_vt_slew_limit_ps * (1.0 - $eco_vt_margin / 100.0)}]
 set_max_transition $limit_ps [current_design]
