@@ -28,7 +28,7 @@ CTS_INPUTS := flow/cts.tcl flow/scan.tcl flow/scan_enable.tcl flow/timing.tcl fl
 REPAIR_INPUTS := flow/repair.tcl flow/timing.tcl flow/config.tcl flow/settings/repair.tcl $(SDC_FILES)
 GRT_INPUTS := flow/grt.tcl flow/timing.tcl flow/config.tcl flow/settings/grt.tcl $(SDC_FILES)
 ROUTE_INPUTS := flow/route.tcl flow/config.tcl flow/settings/route.tcl
-ECO_INPUTS := flow/eco.tcl flow/timing.tcl flow/config.tcl flow/settings/eco.tcl $(SDC_FILES)
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/timing.tcl flow/config.tcl flow/settings/eco.tcl $(SDC_FILES)
 ECO_VT_INPUTS := flow/eco_vt.tcl flow/settings/eco_vt.tcl flow/timing.tcl flow/config.tcl $(SDC_FILES)
 FINAL_INPUTS := flow/finish.tcl flow/config.tcl
 FINAL_DIR := $(FLOW_BUILD)/final
@@ -138,9 +138,11 @@ route: grt
 # extracted from the database before it. The second full round repairs what
 # the first round's routing changed: after one round sign-off read -65 ps of
 # setup where the round had left none. Each extraction has a folder of its
-# own, so that a round run again reads its own database's parasitics.
+# own, so that a round run again reads its own database's parasitics. A round
+# whose incremental route fails is routed whole in a second session.
 ECO_EXTRACT = VIEW_DB=$(FLOW_BUILD)/$(1).odb VIEW_DIR=$(FLOW_BUILD)/spef_$(1) $(OPENROAD) -exit scripts/extract_spef.tcl
-ECO_ROUND = ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF=$(FLOW_BUILD)/spef_$(1) MODE=$(3) $(OPENROAD) -exit flow/eco.tcl
+ECO_ROUND = ( ECO_FROM=$(1) ECO_TO=$(2) ECO_SPEF=$(FLOW_BUILD)/spef_$(1) MODE=$(3) $(OPENROAD) -exit flow/eco.tcl \
+  && ECO_TO=$(2) $(OPENROAD) -exit flow/eco_route.tcl )
 
 eco: route
 	$(call stage,eco_full_spef,scripts/extract_spef.tcl $(FLOW_BUILD)/route.sha,$(call ECO_EXTRACT,route))
@@ -149,7 +151,7 @@ eco: route
 	$(call stage,eco_again,$(ECO_INPUTS) $(FLOW_BUILD)/eco_again_spef.sha,$(call ECO_ROUND,eco_full,eco_again,full))
 	$(call stage,eco_shift_spef,scripts/extract_spef.tcl $(FLOW_BUILD)/eco_again.sha,$(call ECO_EXTRACT,eco_again))
 	$(call stage,eco,$(ECO_INPUTS) $(FLOW_BUILD)/eco_shift_spef.sha,$(call ECO_ROUND,eco_again,eco,shift))
-	@grep -h '^eco:' $(FLOW_BUILD)/logs/eco_full.log $(FLOW_BUILD)/logs/eco_again.log $(FLOW_BUILD)/logs/eco.log
+	@grep -h '^eco:\|^eco_route:' $(FLOW_BUILD)/logs/eco_full.log $(FLOW_BUILD)/logs/eco_again.log $(FLOW_BUILD)/logs/eco.log
 
 # Slew left by the ECO rounds' routing, on the extraction of the shift round's
 # database: drivers to SLVT in place, or the stage stops.

@@ -180,25 +180,28 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $capacitances > 0} {
 
   # ROUTE
   # The incremental route can stop with DRT-1231 on a pin beside a new cell,
-  # whose access points it does not compute again. Rerouting that cell's nets
-  # and trying again left 199 violations on F7's first round and 8,065 on
-  # F8's, which the later iterations never reduced. A round that stops so, or
-  # ends with a violation, loses every signal and clock wire and is routed
-  # again whole from its guides, as the route stage routes the design. A
-  # violation after that stops the stage.
+  # whose access points it does not compute again. A route run again in the
+  # same session after such a stop kept the violations of the stopped one
+  # (7,837 on F8, 199 on F7), which no iteration reduced. A round that stops
+  # so, or ends with a violation, is written without any signal or clock
+  # wire, and flow/eco_route.tcl routes it whole from its guides in a new
+  # session.
   set drc_report $build_dir/reports/$::env(ECO_TO)_drc.rpt
-  file delete $drc_report
+  set whole_marker $build_dir/$::env(ECO_TO).whole
+  file delete $drc_report $whole_marker
   if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]} {
     flush stdout
     if {![string match *DRT-1231* $message]} {
       error $message
     }
-    puts "eco: $mode incremental route stopped: $message"
-    set violations -1
+    set reason "a stop ($message)"
   } else {
     set violations [route_violations $drc_report]
+    set reason "$violations violations"
   }
-  if {$violations != 0} {
+  if {[info exists violations] && $violations == 0} {
+    puts "eco: $mode route clean"
+  } else {
     set destroyed 0
     foreach net [[ord::get_db_block] getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -206,15 +209,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $capacitances > 0} {
         incr destroyed
       }
     }
-    puts "eco: $mode incremental route left [expr {$violations < 0 ? "a stop" : "$violations violations"}], $destroyed nets routed again whole"
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-    set violations [route_violations $drc_report]
-    if {$violations != 0} {
-      error "eco: $mode route ends with $violations violations ($drc_report)"
-    }
+    puts "eco: $mode incremental route left $reason, $destroyed nets to be routed again whole"
+    set fh [open $whole_marker w]
+    puts $fh $reason
+    close $fh
   }
-  puts "eco: $mode route clean"
 } else {
   puts "eco: $mode has nothing to repair, the database is unchanged"
 }
