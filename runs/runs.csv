@@ -49,3 +49,5 @@ signoff_s7,714eaae,22,final and sign-off of F7 before the slew stage (SIGNOFF FA
 signoff_s7b,314e1b9,22,slew stage and final on S7's build folder and sign-off of F7 (SIGNOFF FAIL: clocks; 27 passed),14.4,48.9,6791.8,0,2.7,0,0,11488,67096,closure_s7.rst
 cts_t8,96ae97a,22,clock tree trial of early-register buffers by location on S7's placement at 8 threads (eclk skew 62.2 ps SS; full hold TNS at FF -33.4 ns against -45.5),-214.4,65.8,6782.9,-48658.5,-63.0,,,,,closure_s8.rst
 signoff_s8,96ae97a,22,make signoff from an empty folder: first full ECO round's route stopped twice (DRT-1231) and ended at 8065 violations; the second round stopped (RSZ-0074),-22.6,,,,-3.5,0,8065,,,closure_s8.rst
+signoff_s8b,6cf0c81,22,S8's folder from the first full ECO round: stopped in its setup repair (RSZ-0074) on the second round's extraction,-21.3,,,,-19.7,0,,,,closure_s8.rst
+signoff_s8c,5191b70,22,S8's folder from the extractions: first full ECO round routed again whole in the same session after DRT-1231 and stopped on its own check at 7837 violations,-22.6,,,,-3.5,0,7837,,,closure_s8.rst

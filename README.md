@@ -47,6 +47,17 @@ With the layout's delays the eclk low phase is now 0.462 ns at SS against
 0.440 ns (`make eclk-pulse-sdf` passes; it failed at 0.432 ns on F5), and
 the hold buffers at scan inputs fell from 5,653 to 360.
 
+**Layout F8** (run S8, runs/closure_s8.rst) is F7 with the clock-slew
+fix: the tree stage buffers early registers in groups of nearby registers,
+so that no leaf net spans two groups. On S8's routed database, before the
+ECO rounds, the worst register clock pin reads 36.8 ps at TT (own report).
+S8 did not reach sign-off. Its first full ECO round ended with 8,065
+routing violations after the router stopped on a pin without an access
+point, and the next round stopped. The ECO stage now judges every route,
+keeps each extraction apart, and routes a failed round whole in a new
+session (commit 97018ff). That stage was still running on S8's folder when
+this commit was made, so F8 has no sign-off figures yet.
+
 Open in `signoff/pending`: clocks on F7, and model_top (the Liberty models
 read lclk up to 31.5 ps optimistic against the flat block, since
 write_timing_model leaves out the OCV derate).
