@@ -86,7 +86,7 @@ and own checks on its final database.
 | Scan-input hold buffers | no limit; the fewer the better | 5,653 of 9,931 | 360 of 5,035 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` in 13 minutes, empty HOME (commit 58788c3) | `.ci/run` in 16 minutes, empty HOME (commit 714eaae) |
+| CI | about 20 minutes | `.ci/run` in 13 minutes, empty HOME (commit 58788c3) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
 
 runs/closure_s7.rst, runs/closure_s5.rst, runs/closure_s4.rst and
 runs/second_pass_e22.rst give the causes found and fixed on the way,
