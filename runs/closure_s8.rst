@@ -135,6 +135,42 @@ stage on (the earlier stages found their inputs unchanged).
   ``flow/eco_route.tcl`` routes it whole from its guides in a new session
   and stops on any violation.
 
+The last fix, on S8's folder
+----------------------------
+
+With commit 97018ff the first full round ran as before up to its stopped
+incremental route, wrote its database without wires, and the new session
+routed it whole in 42 minutes 50 seconds (the stage took 5,572 s):
+
+.. code-block:: text
+
+   eco: full incremental route left a stop (DRT-1231), 67106 nets to be routed again whole
+   [INFO DRT-0199]   Number of violations = 27384.
+   [INFO DRT-0199]   Number of violations = 4275.
+   [INFO DRT-0199]   Number of violations = 3111.
+   [INFO DRT-0199]   Number of violations = 117.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_route: eco_full routed whole, no violation
+
+The route stage itself had gone 27,552, 4,280, 3,320, 80, 18, 11, 11, 0.
+The second full round then read setup +8.1 ps, hold +2.9 ps and four slew
+misses, and stopped in its setup repair on the same net as in S8, with and
+without the buffer move:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_engine.u_lock_table.key_copy\[27\]$_DFF_P_/QN' and net '_06305_' at grid (131955, 72675): found route to 1 pins, expected 3
+   eco: full setup repair stopped (RSZ-0074), repaired again without buffering
+   Error: eco.tcl, 219 RSZ-0074
+
+So RSZ-0074 belongs to that net's global route as the second round reads
+it back after the first round's routing, not to the buffer move, and the
+retry without buffering does not help. The net was not examined further in
+this session. The next fix to try is to route that net's global route
+again (or every net's) before the second round's repair, and to judge it
+on this folder, whose first round is now clean.
+
 Clock-pin slew on the routed database
 -------------------------------------
 

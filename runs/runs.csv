@@ -51,3 +51,4 @@ cts_t8,96ae97a,22,clock tree trial of early-register buffers by location on S7's
 signoff_s8,96ae97a,22,make signoff from an empty folder: first full ECO round's route stopped twice (DRT-1231) and ended at 8065 violations; the second round stopped (RSZ-0074),-22.6,,,,-3.5,0,8065,,,closure_s8.rst
 signoff_s8b,6cf0c81,22,S8's folder from the first full ECO round: stopped in its setup repair (RSZ-0074) on the second round's extraction,-21.3,,,,-19.7,0,,,,closure_s8.rst
 signoff_s8c,5191b70,22,S8's folder from the extractions: first full ECO round routed again whole in the same session after DRT-1231 and stopped on its own check at 7837 violations,-22.6,,,,-3.5,0,7837,,,closure_s8.rst
+signoff_s8d,97018ff,22,S8's folder from the first full ECO round: round routed whole in a new session with no violation; the second round stopped (RSZ-0074 on net _06305_ with and without buffering),8.1,,,,2.9,0,0,,,closure_s8.rst

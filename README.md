@@ -55,8 +55,10 @@ S8 did not reach sign-off. Its first full ECO round ended with 8,065
 routing violations after the router stopped on a pin without an access
 point, and the next round stopped. The ECO stage now judges every route,
 keeps each extraction apart, and routes a failed round whole in a new
-session (commit 97018ff). That stage was still running on S8's folder when
-this commit was made, so F8 has no sign-off figures yet.
+session (commit 97018ff). On S8's folder that first round then routed
+whole with no violation, and the second round stopped in its setup repair
+(RSZ-0074, a net whose global route reaches one of its three pins). F8 has
+no sign-off figures yet.
 
 Open in `signoff/pending`: clocks on F7, and model_top (the Liberty models
 read lclk up to 31.5 ps optimistic against the flat block, since
