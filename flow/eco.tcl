@@ -90,15 +90,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slews > 0 || $capacitances > 0} {
   set pins_before [net_pins]
   global_route -start_incremental
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-  # The buffer move can stop with RSZ-0074 on a net whose global route does
-  # not reach every pin (F8's lock-table key copies). The repair then runs
-  # again without that move.
+  # The setup repair can stop with RSZ-0074 when the resizer cannot follow a
+  # net's global route to every pin. In F8's second round it stopped so on
+  # three nets in turn, with and without the buffer move, after a fresh
+  # global route and with each net held from the repair. A round whose setup
+  # slack was already non-negative keeps the moves made up to the stop and
+  # goes on, since its setup repair only adds margin for the reroute.
   if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,vt_swap,sizeup,swap,buffer"} message]} {
-    if {![string match *RSZ-0074* $message]} {
+    if {![string match *RSZ-0074* $message] || $setup_slack < 0} {
       error $message
     }
-    puts "eco: $mode setup repair stopped ($message), repaired again without buffering"
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence "unbuffer,vt_swap,sizeup,swap"
+    puts "eco: $mode setup repair stopped (RSZ-0074) with setup met before the round, the round goes on"
   }
   repair_timing -hold -hold_margin $eco_hold_margin_ps
 
