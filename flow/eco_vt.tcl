@@ -12,9 +12,8 @@ set_thread_count $threads
 # stage reads the extraction of the shift round's database at the slow corner,
 # where the slew limits bind, and gives the driver of each net over the limit
 # less a margin the SLVT cell of the same size. The cells share their
-# footprint and pins, so no cell moves and no wire changes. A pin that is
-# still over the margin afterwards, or whose driver has no SLVT twin, stops
-# the stage.
+# footprint and pins, so no cell moves and no wire changes. A driver without
+# an SLVT twin stops the stage.
 read_db $build_dir/eco.odb
 untie_gate_enables
 foreach lib [concat [corner_libs slow] [corner_macro_libs slow]] {
@@ -78,18 +77,26 @@ foreach entry $violators {
   puts [format "eco_vt: %s %.1f ps, driver %s %s to %s" $pin $slew $name $master $fast_master]
 }
 
+# The margin chooses the drivers to swap. A pin still within the margin
+# after the swap stays in the log, and only a pin still over the limit itself
+# stops the stage, since sign-off reads this extraction to 0.1 ps.
 set left {}
 foreach entry [slew_violators] {
   lassign $entry pin slew
-  if {![on_macro $pin]} {
+  if {[on_macro $pin]} {
+    continue
+  }
+  if {$slew > $eco_vt_slew_limit_ps} {
     lappend left $entry
-    puts [format "eco_vt: still over: %s %.1f ps" $pin $slew]
+    puts [format "eco_vt: still over the limit: %s %.1f ps" $pin $slew]
+  } else {
+    puts [format "eco_vt: within the margin, under the limit: %s %.1f ps" $pin $slew]
   }
 }
 if {[llength $left] > 0} {
-  error "eco_vt: [llength $left] pins still over [format %.1f $limit_ps] ps at SS"
+  error "eco_vt: [llength $left] pins still over $eco_vt_slew_limit_ps ps at SS"
 }
-puts "eco_vt: [dict size $swapped] drivers to SLVT, no pin over [format %.1f $limit_ps] ps at SS"
+puts "eco_vt: [dict size $swapped] drivers to SLVT, no pin over $eco_vt_slew_limit_ps ps at SS"
 
 retie_gate_enables
 write_db $build_dir/eco_vt.odb

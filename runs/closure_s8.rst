@@ -164,12 +164,69 @@ without the buffer move:
    eco: full setup repair stopped (RSZ-0074), repaired again without buffering
    Error: eco.tcl, 219 RSZ-0074
 
-So RSZ-0074 belongs to that net's global route as the second round reads
-it back after the first round's routing, not to the buffer move, and the
-retry without buffering does not help. The net was not examined further in
-this session. The next fix to try is to route that net's global route
-again (or every net's) before the second round's repair, and to judge it
-on this folder, whose first round is now clean.
+So RSZ-0074 does not come from the buffer move, and the retry without
+buffering does not help.
+
+The second round and RSZ-0074
+-----------------------------
+
+Four trials of the second full round followed, each on a copy of S8's
+``eco_full.odb`` and its extraction, run by hand at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change in flow/eco.tcl
+     - Result
+   * - B1
+     - every net routed globally again (``global_route`` with the global
+       route stage's layer adjustments) before ``-start_incremental``
+     - RSZ-0074 on ``_06305_`` at the same grid point, with and without the
+       buffer move
+   * - B2
+     - the net named by each RSZ-0074 set dont_touch, and the setup repair
+       run again
+     - stopped on ``_06305_``, then ``_06121_`` (key_copy[213]), then
+       ``_16433_`` (wait_mem[0], 1 of 6 pins), then ``_06305_`` again
+       although it was held
+   * - B3
+     - no incremental global route during the repair, every net routed
+       globally after the legalization
+     - crash (signal 11) in ``grt::GlobalRouter::addDirtyNet`` from
+       ``rsz::SizeUpMove``, since the router's database callback stays
+       registered without routes
+   * - B4
+     - a stop with RSZ-0074 ends the setup repair when the round began with
+       setup met, and the round goes on (commit 62eaa8f)
+     - see below
+
+The stored guides of ``_06305_`` do reach its four pins (the QN pin and
+the A pins of ``rebuffer14103``, ``rebuffer12753`` and ``place8695``), and
+the driver and ``rebuffer14103`` share one global routing cell. B1 shows
+that the fault does not lie in the guides that the first round stored, and
+B2 that the resizer builds the tree of a held net all the same. We did not
+trace it further inside the resizer. The second round only adds setup
+margin (it began at +8.1 ps, against a 25 ps margin for the reroute), so
+B4 keeps the moves made before the stop and goes on to the hold repair. A
+round that began with a setup miss still stops.
+
+B4 read the same figures, stopped the setup repair on ``_06305_`` as
+before, inserted 2 hold buffers and changed 4 cells. Its incremental route
+stopped on DRT-1231 again, this time on another scan-enable pin:
+
+.. code-block:: text
+
+   eco: full setup repair stopped (RSZ-0074) with setup met before the round, the round goes on
+   eco: full changed 4 cells, 67191 held in place, 7 nets to route again (7 of them beside a changed cell)
+   [ERROR DRT-1231] Pin u_engine.u_lock_table.pending\[700\]$_DFFE_PP_/SE does not have access point
+   eco: full incremental route left a stop (DRT-1231), 69764 nets to be routed again whole
+
+The new session then routed the round whole with no violation (28,050,
+4,323, 3,150, 64, 3, 3, 0). The round took 62 minutes, 12 of them in
+flow/eco.tcl and 50 in the whole route. The shift round, the slew stage
+and sign-off of this folder followed by hand as a preview of run S9
+(runs/closure_s9.rst).
 
 Clock-pin slew on the routed database
 -------------------------------------
