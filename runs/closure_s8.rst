@@ -225,8 +225,7 @@ stopped on DRT-1231 again, this time on another scan-enable pin:
 The new session then routed the round whole with no violation (28,050,
 4,323, 3,150, 64, 3, 3, 0). The round took 62 minutes, 12 of them in
 flow/eco.tcl and 50 in the whole route. The shift round, the slew stage
-and sign-off of this folder followed by hand as a preview of run S9
-(runs/closure_s9.rst).
+and sign-off of this folder followed ahead of run S9 (runs/closure_s9.rst).
 
 Clock-pin slew on the routed database
 -------------------------------------

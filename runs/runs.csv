@@ -52,3 +52,6 @@ signoff_s8,96ae97a,22,make signoff from an empty folder: first full ECO round's 
 signoff_s8b,6cf0c81,22,S8's folder from the first full ECO round: stopped in its setup repair (RSZ-0074) on the second round's extraction,-21.3,,,,-19.7,0,,,,closure_s8.rst
 signoff_s8c,5191b70,22,S8's folder from the extractions: first full ECO round routed again whole in the same session after DRT-1231 and stopped on its own check at 7837 violations,-22.6,,,,-3.5,0,7837,,,closure_s8.rst
 signoff_s8d,97018ff,22,S8's folder from the first full ECO round: round routed whole in a new session with no violation; the second round stopped (RSZ-0074 on net _06305_ with and without buffering),8.1,,,,2.9,0,0,,,closure_s8.rst
+eco_again_t9,e19c7c9,22,second full ECO round by hand on S8's folder: a fresh global route (RSZ-0074 on _06305_); the named nets held dont_touch (RSZ-0074 on three nets and _06305_ again); no incremental global route (crash in grt::GlobalRouter::addDirtyNet),8.1,,,,2.9,0,,,,closure_s8.rst
+signoff_s8e,62eaa8f,22,second full ECO round by hand on S8's folder: setup repair stops on RSZ-0074 and the round goes on; 4 cells changed; incremental route stopped (DRT-1231) and the whole route ended with no violation,8.1,,,,2.9,0,0,,,closure_s8.rst
+signoff_s8f,bbd30cf,22,"S8's folder carried on: second full round by hand (signoff_s8e), shift round, slew stage, final and make signoff (SIGNOFF FAIL: record only, since runs/signoff.csv holds S5's figures; 28 groups passed; check-own PASS)",8.8,48.7,6816.5,0,1.7,0,0,11507,67223,closure_s9.rst

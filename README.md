@@ -11,10 +11,11 @@ shift, with about 50,000 cells and 15 SRAM macros, by our own Yosys and
 OpenROAD scripts driven by make.
 
 
-![HLE layout F7: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
+![HLE layout F9: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
 
-The picture is the final database of layout F7 (run S7), drawn by
-`make images`. Its eclk tree is in runs/clock_tree_f7.png, and F5's in
+The picture is the final database of layout F9 (S8's build folder carried
+on, runs/closure_s9.rst), drawn by `make images`. Its eclk tree is in
+runs/clock_tree_f9.png, and F7's and F5's in runs/clock_tree_f7.png and
 runs/clock_tree_f5.png.
 
 ## Status
@@ -29,71 +30,65 @@ during detailed routing, to a commit that changes no stage input
 databases equal to S5's byte for byte from the floorplan to the second ECO
 round, and was stopped in the shift round to free memory.
 
-**Layout F7** (run S7, runs/closure_s7.rst) is what the current commit
-builds, and it is **not signed off**. It carries three changes: the eclk
-selector merges its sources with a NOR3 and an inverter in place of an OR3
-(design review C1), the scan chains are stitched again by clock leaf after
-the tree, and a slew stage after the ECO rounds gives a driver its SLVT twin
-where routing left a pin over the limit. The run went from synthesis to the
-shift ECO round at commit 714eaae; its first sign-off failed electrical (two
-pins at 330.3 ps) and clocks. The slew stage (commit 314e1b9) and the final
-stage then ran in a copy of that build folder, and sign-off of the result
-gives `SIGNOFF FAIL hle: 27 passed; failed: clocks`. The one open group is
-clocks: nine register clock pins of one leaf net read 117.7 ps of slew at
-TT against 60 ps, since that net's routing stays on M2 and M3 for 111 um
-(row clocks in `signoff/pending`). Release 1.0 is rebuilt from commit
-038edec; the current commit builds F7.
-With the layout's delays the eclk low phase is now 0.462 ns at SS against
-0.440 ns (`make eclk-pulse-sdf` passes; it failed at 0.432 ns on F5), and
-the hold buffers at scan inputs fell from 5,653 to 360.
+**Layout F7** (run S7, runs/closure_s7.rst) merged the eclk selector's
+sources with a NOR3 and an inverter (design review C1), stitched the scan
+chains again by clock leaf after the tree, and added a slew stage after the
+ECO rounds. Its sign-off gave `SIGNOFF FAIL hle: 27 passed; failed: clocks`:
+nine register clock pins of one leaf net read 117.7 ps of slew at TT
+against 60 ps. **Layout F8** (run S8, runs/closure_s8.rst) fixed that in
+the tree stage, which now buffers early registers in groups of nearby
+registers. S8 stopped in its ECO rounds, and three fixes to the ECO stage
+followed: it judges every route, keeps each extraction apart and routes a
+failed round whole in a new session.
 
-**Layout F8** (run S8, runs/closure_s8.rst) is F7 with the clock-slew
-fix: the tree stage buffers early registers in groups of nearby registers,
-so that no leaf net spans two groups. On S8's routed database, before the
-ECO rounds, the worst register clock pin reads 36.8 ps at TT (own report).
-S8 did not reach sign-off. Its first full ECO round ended with 8,065
-routing violations after the router stopped on a pin without an access
-point, and the next round stopped. The ECO stage now judges every route,
-keeps each extraction apart, and routes a failed round whole in a new
-session (commit 97018ff). On S8's folder that first round then routed
-whole with no violation, and the second round stopped in its setup repair
-(RSZ-0074, a net whose global route reaches one of its three pins). F8 has
-no sign-off figures yet.
+**Layout F9** is what the current commit builds, and it is **not yet signed
+off**. Two more fixes came in (runs/closure_s9.rst): a second ECO round that
+began with setup met goes on when its setup repair stops on RSZ-0074, and
+the slew stage stops only on a pin still over the limit. S8's build folder,
+whose first ECO round was clean, was carried through the rest of the flow
+and sign-off with these fixes, its second full ECO round by hand. Its sign-off
+passed all 28 technical groups, including clocks (36.7 ps at TT), and
+failed only the record group, because runs/signoff.csv still holds S5's
+figures. Every own check passed, and `make eclk-pulse-sdf` passed (0.461 ns
+at SS). Run S9, one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an
+empty folder, had not ended at this commit.
 
-Open in `signoff/pending`: clocks on F7, and model_top (the Liberty models
-read lclk up to 31.5 ps optimistic against the flat block, since
-write_timing_model leaves out the OCV derate).
+Open in `signoff/pending`: clocks (fixed on F9, not yet signed off by one
+clean run), and model_top (the Liberty models read lclk up to 31.5 ps
+optimistic against the flat block, since write_timing_model leaves out the
+OCV derate).
 
-The table gives F5 (signed off) and F7 (open), each from its run's sign-off
-and own checks on its final database.
+The table gives F5 (signed off, run S5) and F9 (open, S8's folder carried
+on), each from sign-off and the own checks on its final database.
 
-| Target | Limit | F5, run S5 (signed off) | F7, run S7 (open) |
+| Target | Limit | F5, run S5 (signed off) | F9, S8's folder carried on (open) |
 |---|---|---|---|
 | Search rate, full, L = 16 | at least 1,066 M/s | 1,066.1 M/s | 1,066.1 M/s |
 | Search latency, FIFO to FIFO | at most L + 9 cycles | asserted in every run; 30.0 ns link to link at L = 16 | the same |
-| Cells | about 50,000 | 53,663 synthesized (register copies kept), 71,368 final | 53,664 synthesized, 67,096 final |
+| Cells | about 50,000 | 53,663 synthesized (register copies kept), 71,368 final | 53,664 synthesized, 67,223 final |
 | RTL to netlist (rtl group) | every register paired | pass | pass |
-| eclk insertion | at most 420 ps | 330.2 ps slow, 218.5 ps fast | 363.9 ps slow, 240.8 ps fast |
-| eclk skew | at most 80 ps | 53.9 ps slow, 40.2 ps fast | 67.1 ps slow, 43.5 ps fast |
-| Clock-pin slew, TT | at most 60 ps | 36.2 ps | **117.7 ps on 9 of 16,010 pins** (open) |
-| Slew, data pins | at most 320 ps | 287 ps worst, at SS | 314.3 ps worst, at SS (after the slew stage) |
-| Setup, SS | 0 ps | full +11.2 ps, econ +83.0 ps, shift +6.8 ns | full +14.4 ps, econ +48.9 ps, shift +6.8 ns |
-| Hold and removal, SS, TT and FF | 0 ps | met, worst +5.1 ps at FF | met, worst +2.7 ps at FF |
-| SLVT share | at most 32% | 3.58% | 4.77% |
-| Idle standard-cell power | at most 15% of searching | 8.4% (4.036 of 48.143 mW) | 8.1% (4.083 of 50.487 mW) |
+| eclk insertion | at most 420 ps | 330.2 ps slow, 218.5 ps fast | 362.4 ps slow, 239.4 ps fast |
+| eclk skew | at most 80 ps | 53.9 ps slow, 40.2 ps fast | 63.4 ps slow, 39.8 ps fast |
+| Clock-pin slew, TT | at most 60 ps | 36.2 ps | 36.7 ps |
+| Slew, data pins | at most 320 ps | 287 ps worst, at SS | 318.6 ps worst, at SS (after the slew stage) |
+| Setup, SS | 0 ps | full +11.2 ps, econ +83.0 ps, shift +6.8 ns | full +8.8 ps, econ +48.7 ps, shift +6.8 ns |
+| Hold and removal, SS, TT and FF | 0 ps | met, worst +5.1 ps at FF | met, worst +1.7 ps at FF |
+| SLVT share | at most 32% | 3.58% | 4.85% |
+| Idle standard-cell power | at most 15% of searching | 8.4% (4.036 of 48.143 mW) | 8.4% (4.261 of 51.009 mW) |
 | Static IR drop | at most 3% | VDD 1.99%, VSS 2.31% | VDD 1.99%, VSS 1.94% |
 | Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2), 63.6% final | the same outline, 62.4% final |
 | DRC, LVS | no class beyond a stock block's; clean | pass | pass |
-| eclk pulses | none under 440 ps | switch test 10 of 10 (zero-delay); 0.432 ns at SS with SDF on the clock cone | switch test 10 of 10 (zero-delay); 0.462 ns at SS with SDF on the clock cone |
-| Scan-input hold buffers | no limit; the fewer the better | 5,653 of 9,931 | 360 of 5,035 |
+| eclk pulses | none under 440 ps | switch test 10 of 10 (zero-delay); 0.432 ns at SS with SDF on the clock cone | switch test 10 of 10 (zero-delay); 0.461 ns at SS with SDF on the clock cone |
+| Scan-input hold buffers | no limit; the fewer the better | 5,653 of 9,931 | 384 of 5,054 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches |
 | CI | about 20 minutes | `.ci/run` in 13 minutes, empty HOME (commit 58788c3) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
 
-runs/closure_s7.rst, runs/closure_s5.rst, runs/closure_s4.rst and
-runs/second_pass_e22.rst give the causes found and fixed on the way,
-runs/runs.csv lists every run, and runs/worst_paths_f5.rst and
-runs/worst_paths_f7.rst the worst path of each mode.
+runs/closure_s9.rst, runs/closure_s8.rst, runs/closure_s7.rst,
+runs/closure_s5.rst, runs/closure_s4.rst and runs/second_pass_e22.rst give
+the causes found and fixed on the way, runs/runs.csv lists every run, and
+runs/worst_paths_f5.rst, runs/worst_paths_f7.rst and runs/worst_paths_f9.rst
+the worst path of each mode.
 
 ## Tools
 
