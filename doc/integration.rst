@@ -43,10 +43,14 @@ every view back and fails if one does not read back whole.
        ``_fast``
      - Liberty timing models, one OpenROAD session each with one corner
        loaded.
-   * - ``sdc/hle_full.sdc``, ``hle_econ.sdc``, ``hle_shift.sdc``
+   * - ``sdc/hle_full_slow.sdc`` and ``_fast``, likewise ``hle_econ`` and
+       ``hle_shift``
      - The block's constraints of each mode, written out on the final layout
-       as plain SDC. They name the reference registers of the port budgets
-       and need no other file.
+       as plain SDC, one file for SS and one for FF. Each port budget names
+       the port register nearest the mean clock arrival at that corner
+       (``u_egress.prefetch[1][20]`` for the link at SS and
+       ``u_egress.prefetch[0][21]`` at FF on F9), so a corner must be timed
+       with its own file. They need no other file.
 
 The read-back uses the tools that the chip team would use. KLayout reads the
 GDS and holds its outline and pin labels to the LEF. A fresh OpenROAD database

@@ -70,11 +70,12 @@ MODEL_SDC_DIR := $(VIEWS_DIR)/model_sdc
 READBACK_DIR := $(VIEWS_DIR)/readback
 VIEW_CASES := full_slow full_fast econ_slow econ_fast
 VIEW_MODELS := $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/lib/hle_$(case).lib)
-VIEW_SDCS := $(foreach mode,$(CLOCK_MODES),$(VIEWS_DIR)/sdc/hle_$(mode).sdc)
+VIEW_SDC_CASES := $(foreach mode,$(CLOCK_MODES),$(mode)_slow $(mode)_fast)
+VIEW_SDCS := $(foreach case,$(VIEW_SDC_CASES),$(VIEWS_DIR)/sdc/hle_$(case).sdc)
 VIEW_SPEFS := $(foreach corner,slow fast,$(VIEWS_DIR)/spef/hle_$(corner).spef)
 VIEW_FILES := $(VIEWS_DIR)/hle.gds $(VIEWS_DIR)/hle.lef $(VIEWS_DIR)/hle.v $(VIEWS_DIR)/hle_physical.v \
   $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
-READBACKS := gds lef netlist netlist_physical $(foreach mode,$(CLOCK_MODES),sdc_$(mode)) $(foreach case,$(VIEW_CASES),lib_$(case))
+READBACKS := gds lef netlist netlist_physical $(foreach case,$(VIEW_SDC_CASES),sdc_$(case)) $(foreach case,$(VIEW_CASES),lib_$(case))
 
 .PHONY: views views-readback views-check $(addprefix readback-,$(READBACKS))
 
@@ -123,9 +124,12 @@ $(VIEWS_DIR)/lib/hle_%.lib: $(VIEW_SPEFS) $(MODEL_SDC_DIR)/hle_full.sdc scripts/
 	  $(VIEW_OPENROAD) -exit scripts/write_timing_model.tcl > $(VIEWS_DIR)/lib/hle_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/lib/hle_$*.log; exit 1; }
 
-$(VIEWS_DIR)/sdc/hle_%.sdc: $(VIEWS_DIR)/spef/hle_slow.spef $(SDC_FILES) scripts/write_mode_sdc.tcl
+# One file for each mode and corner: a port budget names the port register
+# nearest the mean clock arrival, and that register differs between SS and FF.
+$(VIEWS_DIR)/sdc/hle_%.sdc: $(VIEW_SPEFS) $(SDC_FILES) scripts/write_mode_sdc.tcl
 	@mkdir -p $(VIEWS_DIR)/sdc
-	VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS_DIR)/spef/hle_slow.spef VIEW_MODE=$* VIEW_OUT=$@ \
+	VIEW_DB=$(FINAL_DB) VIEW_SPEF=$(VIEWS_DIR)/spef/hle_$(word 2,$(subst _, ,$*)).spef \
+	  VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$@ \
 	  $(VIEW_OPENROAD) -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/sdc/hle_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/sdc/hle_$*.log; exit 1; }
 
@@ -141,15 +145,16 @@ readback-lef readback-netlist readback-netlist_physical: readback-%:
 	  $(VIEW_OPENROAD) -exit scripts/read_back_layout.tcl > $(READBACK_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(READBACK_DIR)/$*.log; echo $* >> $(READBACK_DIR)/failed; }
 
-$(addprefix readback-sdc_,$(CLOCK_MODES)): readback-sdc_%:
-	VIEW_NETLIST=$(VIEWS_DIR)/hle.v VIEW_SPEF=$(VIEWS_DIR)/spef/hle_slow.spef VIEW_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc \
-	  VIEW_MODE=$* VIEW_CORNER=slow VIEW_REPORT=$(FLOW_BUILD)/reports/final_$*_slow.summary VIEW_OUT=$(READBACK_DIR)/sdc_$*.txt \
+$(addprefix readback-sdc_,$(VIEW_SDC_CASES)): readback-sdc_%:
+	VIEW_NETLIST=$(VIEWS_DIR)/hle.v VIEW_SPEF=$(VIEWS_DIR)/spef/hle_$(word 2,$(subst _, ,$*)).spef \
+	  VIEW_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEW_REPORT=$(FLOW_BUILD)/reports/final_$*.summary VIEW_OUT=$(READBACK_DIR)/sdc_$*.txt \
 	  sta -no_splash -no_init -exit scripts/read_back_sdc.tcl > $(READBACK_DIR)/sdc_$*.log 2>&1 \
 	  || { tail -5 $(READBACK_DIR)/sdc_$*.log; echo sdc_$* >> $(READBACK_DIR)/failed; }
 
 $(addprefix readback-lib_,$(VIEW_CASES)): readback-lib_%:
 	MODEL_LIB=$(VIEWS_DIR)/lib/hle_$*.lib MODEL_NETLIST=$(VIEWS_DIR)/hle.v \
-	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$(word 1,$(subst _, ,$*)).sdc MODEL_OUT=$(READBACK_DIR)/lib_$* \
+	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc MODEL_OUT=$(READBACK_DIR)/lib_$* \
 	  sta -no_splash -no_init -exit scripts/model_top.tcl > $(READBACK_DIR)/lib_$*.log 2>&1 \
 	  || { tail -5 $(READBACK_DIR)/lib_$*.log; echo lib_$* >> $(READBACK_DIR)/failed; }
 
@@ -165,7 +170,7 @@ views-check: $(foreach case,$(VIEW_CASES),$(VIEW_CHECK_DIR)/flat_$(case).txt $(V
 $(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS_DIR)/hle.v $(VIEW_SPEFS) $(VIEW_SDCS) scripts/read_back_sdc.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	VIEW_NETLIST=$(VIEWS_DIR)/hle.v VIEW_SPEF=$(VIEWS_DIR)/spef/hle_$(word 2,$(subst _, ,$*)).spef \
-	  VIEW_SDC=$(VIEWS_DIR)/sdc/hle_$(word 1,$(subst _, ,$*)).sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	  VIEW_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 	  VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$@.part \
 	  sta -no_splash -no_init -exit scripts/read_back_sdc.tcl > $(VIEW_CHECK_DIR)/flat_$*.log 2>&1 \
 	  || { tail -5 $(VIEW_CHECK_DIR)/flat_$*.log; exit 1; }
@@ -174,6 +179,6 @@ $(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS_DIR)/hle.v $(VIEW_SPEFS) $(VIEW_SDCS) scri
 $(VIEW_CHECK_DIR)/model_%/timing.txt: $(VIEWS_DIR)/lib/hle_%.lib $(VIEWS_DIR)/hle.v $(VIEW_SDCS) scripts/model_top.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	MODEL_LIB=$(VIEWS_DIR)/lib/hle_$*.lib MODEL_NETLIST=$(VIEWS_DIR)/hle.v \
-	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$(word 1,$(subst _, ,$*)).sdc MODEL_OUT=$(VIEW_CHECK_DIR)/model_$* \
+	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc MODEL_OUT=$(VIEW_CHECK_DIR)/model_$* \
 	  sta -no_splash -no_init -exit scripts/model_top.tcl > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 \
 	  || { tail -5 $(VIEW_CHECK_DIR)/model_$*.log; exit 1; }
