@@ -152,18 +152,18 @@ sign-off timing.
 
 ``make views`` wrote and read back every view. ``make views-check`` failed
 as on F7, on lclk only (row model_top): the models read lclk setup 31.5 ps
-and hold 11.8 ps above the flat block's port paths at SS, and hold 10.4 ps
-above at FF. The flat block's own port paths read an lclk hold of -0.1 ps
-at FF there (``lnk_req_key[44]``), where sign-off reads +1.7 ps on the same
-path. The budgets of the mode SDC name the port register nearest the mean
-clock arrival of the session (``at_mean_arrival``). ``make views`` writes
-the SDC from a session at SS, where that register is
-``u_egress.prefetch[1][20]``, and sign-off times FF in a session of its
-own, where it is ``u_egress.prefetch[0][21]``. The hand-off SDC thus
-freezes the SS choice for every corner. We read the 1.8 ps gap at FF as
-the difference of the two registers' clock arrivals there, which was not
-measured. This is a fault of the hand-off SDC, not of the layout,
-and it stays open.
+and hold 11.8 ps above the flat block's port paths at SS. The flat block's
+own port paths first read an lclk hold of -0.1 ps at FF
+(``lnk_req_key[44]``), where sign-off reads +1.7 ps on the same path. The
+budgets of the mode SDC name the port register nearest the mean clock
+arrival of the session (``at_mean_arrival``). ``make views`` wrote the SDC
+from a session at SS, where that register is ``u_egress.prefetch[1][20]``,
+and sign-off times FF in a session of its own, where it is
+``u_egress.prefetch[0][21]``. The hand-off SDC thus froze the SS choice for
+every corner. Commit ced1515 writes one SDC for each mode and corner. With
+it the flat read-back at FF gives +1.7 ps of lclk hold and +220.6 ps of
+setup, sign-off's figures, and views-check fails on lclk setup at SS and FF
+and lclk hold at SS (6 of 24 comparisons), the model's own optimism.
 
 .. list-table:: Cells of F9 (``scripts/cell_classes.py`` on the preview's final database)
    :header-rows: 1
@@ -209,9 +209,7 @@ Not run or still open
 ---------------------
 
 - One clean ``make signoff`` of one commit with SIGNOFF PASS (S9 above).
-- The hand-off SDC's reference registers, chosen at SS for every corner
-  (-0.1 ps of lclk hold at FF in the views' read-back), and model_top (row
-  model_top of ``signoff/pending``).
+- model_top (row model_top of ``signoff/pending``).
 - DRT-1231 in the incremental ECO routes was not traced inside the router.
   Each full round costs about 50 minutes of whole route because of it.
 - RSZ-0074 was not traced inside the resizer. The second round leaves the
