@@ -192,7 +192,7 @@ Their wires are bounded to one engine cycle (acknowledges) or 888 ps (resets)
 without a hold check. ``csr_wdata[31:6]`` is not read by the block.
 
 The mode SDCs state these budgets against a named register whose latency is
-nearest the mean at the slow corner. The models relate every arc to the clock
+nearest the mean at the corner of the file. The models relate every arc to the clock
 pin (eclk ports to ``mclk_hi`` in full and ``mclk_lo`` in econ) and give, in
 their notes, the reference register and its early, late and mean latency at
 their own corner:
@@ -200,32 +200,34 @@ their own corner:
 .. list-table::
    :header-rows: 1
 
-   * - Clock (F5 views)
+   * - Clock (F9 views)
      - SS early / late / mean (ps)
      - FF early / late / mean (ps)
    * - eclk, full
-     - 274.6 / 321.8 / 298.3
-     - 179.9 / 208.5 / 194.2
+     - 300.6 / 357.3 / 328.8
+     - 196.6 / 233.3 / 214.7
    * - eclk, econ
-     - 274.6 / 321.8 / 297.9
-     - 179.9 / 208.5 / 194.2
+     - 300.6 / 357.3 / 330.2
+     - 196.6 / 233.3 / 216.1
    * - lclk
-     - 183.0 / 214.0 / 195.2
-     - 121.5 / 140.4 / 131.0
+     - 183.9 / 214.5 / 197.4
+     - 123.5 / 143.1 / 133.3
    * - cclk
-     - 82.0 / 95.6 / 88.8
-     - 52.1 / 60.2 / 56.2
+     - 81.7 / 95.3 / 88.5
+     - 52.3 / 60.3 / 56.3
 
 To time the block through a model, place the external delays on a clock with
 this latency (early and late), and propagate the real clock to the model's
 clock pin. OpenSTA subtracts the model's clock-tree path from an ideal clock
-at the pin, which puts every input check about one insertion delay early. The
-models carry no OCV derate and one clock-to-output time, the late one, so
-their hold figures at the outputs are optimistic. On F5 the models read up to
-30.2 ps more lclk setup slack than the flat block's port paths at SS (18.1 ps
-at FF) and 11.3 ps more lclk hold slack, so lclk figures from the models must
-not be used without margin. Their eclk and cclk setup figures are 26 to 49 ps
-pessimistic. The comparison is in the record of run S5.
+at the pin, which puts every input check about one insertion delay early.
+write_timing_model leaves out the 5% OCV derate, so each input's setup and
+hold constraints carry what the derate takes from that input's worst path
+inside the block, up to 30.4 ps on F9, as the model's notes state. Outputs keep one
+clock-to-output time, the late one, without the derate, so their hold figures
+are optimistic. On the F9 views the models read lclk setup up to 7.4 ps
+above the flat block's port paths at SS (3.5 ps at FF), and lclk hold 3.3 ps
+below. Their eclk figures are 12 to 50 ps and their cclk setup figures 26 to
+49 ps pessimistic. The comparison is in the record of run S9.
 
 Mode change
 -----------

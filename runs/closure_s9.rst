@@ -162,8 +162,33 @@ and sign-off times FF in a session of its own, where it is
 ``u_egress.prefetch[0][21]``. The hand-off SDC thus froze the SS choice for
 every corner. Commit ced1515 writes one SDC for each mode and corner. With
 it the flat read-back at FF gives +1.7 ps of lclk hold and +220.6 ps of
-setup, sign-off's figures, and views-check fails on lclk setup at SS and FF
+setup, sign-off's figures, and views-check failed on lclk setup at SS and FF
 and lclk hold at SS (6 of 24 comparisons), the model's own optimism.
+
+write_timing_model leaves the SDC's timing derates out. The model script
+now measures, for each input port, what the derates take from its worst
+path inside the block: the port's setup and hold slack with and without
+them, less the change of the reference register's arrival, which the
+model's notes carry with the derates. It adds that to the port's setup and
+hold constraint tables (4,808 tables a model; the largest adder is 30.4 ps,
+``mem3_rdata[183]`` in econ at SS). ``make views-check`` on the preview's
+views then passed:
+
+.. code-block:: text
+
+   mode  corner clock check  flat all flat ports model top top-ports
+   full  slow   lclk  setup      48.7       67.7      75.1       7.4
+   full  slow   lclk  hold       31.2       30.9      27.6      -3.3
+   full  fast   lclk  setup     209.1      220.6     224.1       3.5
+   full  fast   lclk  hold        6.6        1.7       0.2      -1.5
+   compare_model_top: 24 comparisons, 0 failures
+
+The same check had failed on the models without the adders (6 of 24), so
+it is seen to fail. The outputs keep one clock-to-output time without the
+derate, and eclk reads 12 to 50 ps pessimistic through the models, neither
+of which the check fails on; neither was traced. The first version of the
+adder searched the worst path of each port and took 27 minutes a model; the
+committed one reads the ports' slack and takes 3 minutes.
 
 .. list-table:: Cells of F9 (``scripts/cell_classes.py`` on the preview's final database)
    :header-rows: 1
@@ -209,11 +234,10 @@ Not run or still open
 ---------------------
 
 - One clean ``make signoff`` of one commit with SIGNOFF PASS (S9 above).
-- model_top (row model_top of ``signoff/pending``).
 - DRT-1231 in the incremental ECO routes was not traced inside the router.
   Each full round costs about 50 minutes of whole route because of it.
 - RSZ-0074 was not traced inside the resizer. The second round leaves the
-  setup repair at the first stop, so the final full-mode setup slack is
-  +8.8 ps on the path of the net that stopped it.
+  setup repair at the first stop, and the final full-mode setup slack,
+  +8.8 ps, is on the path of the net that stopped it.
 - The captured-to-bucket nets of the east side (about 58 um from an INVx2)
-  are left to the slew stage; the placement that makes them was not changed.
+  are left to the slew stage. The placement that makes them was not changed.

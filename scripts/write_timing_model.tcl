@@ -52,19 +52,122 @@ if {![dict size $budgets]} {
   error "write_timing_model: no port budgets in the constraints of $mode"
 }
 
+# OCV OF THE INPUT ARCS
+# write_timing_model leaves the SDC's timing derates out, so the models read
+# the link inputs up to 31.5 ps optimistic. Each input port's setup and hold
+# constraints get what the derates take from its worst path inside the block:
+# the change of the port's slack with and without them, less the change of the
+# reference register's arrival, which the notes below carry with the derates.
+proc input_slacks {side} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port [dict get {max slack_max min slack_min} $side]]
+    if {$slack ne "INF" && $slack ne ""} {
+      dict set slacks [get_full_name $port] $slack
+    }
+  }
+  return $slacks
+}
+
+proc reference_arrivals {} {
+  set arrivals {}
+  foreach clock {eclk lclk cclk} {
+    set vertex [lindex [[lindex [at_mean_arrival $clock] end] vertices] 0]
+    dict set arrivals $clock [list \
+      [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]] \
+      [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]]
+  }
+  return $arrivals
+}
+
+set derated_setup [input_slacks max]
+set derated_hold [input_slacks min]
+set derated_references [reference_arrivals]
+
 # MODEL
 set raw $::env(VIEW_OUT).raw
 write_timing_model -library_name hle_${mode}_$corner -cell_name hle $raw
+
+unset_timing_derate
+set plain_setup [input_slacks max]
+set plain_hold [input_slacks min]
+set plain_references [reference_arrivals]
+
+# The budget clock of a port gives the reference register. A port without a
+# budget (an asynchronous input) keeps the whole change.
+set port_clock {}
+dict for {key ports} $budgets {
+  foreach port $ports {
+    dict set port_clock $port [lindex $key 0]
+  }
+}
+set adders {}
+foreach {side derated plain} [list setup $derated_setup $plain_setup hold $derated_hold $plain_hold] {
+  dict for {port slack} $derated {
+    if {![dict exists $plain $port]} {
+      error "write_timing_model: $port has a $side path with the derates only"
+    }
+    set change [expr {[dict get $plain $port] - $slack}]
+    regsub {\[\d+\]$} $port {} bus
+    if {[dict exists $port_clock $bus]} {
+      set clock [dict get $port_clock $bus]
+      lassign [dict get $derated_references $clock] early late
+      lassign [dict get $plain_references $clock] plain_early plain_late
+      set change [expr {$side eq "setup" ? $change - ($late - $plain_late) : $change - ($plain_early - $early)}]
+    }
+    dict set adders [list $port $side] [expr {max($change, 0.0)}]
+  }
+}
 
 # NOTES IN THE MODEL
 # The macros' Liberty is typical only, so the arcs behind them are estimates.
 set file [open $raw]
 set text [read $file]
 close $file
+
+# Constraint tables of the input pins, one value list a line.
+set lines {}
+set pin ""
+set related ""
+set type ""
+set adjusted 0
+set largest {0.0 none}
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+    set related ""
+    set type ""
+  } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);)\s*$} $line -> head numbers tail] && $type in {setup_rising hold_rising}} {
+    set side [dict get {setup_rising setup hold_rising hold} $type]
+    set arc [list $pin $side]
+    if {[dict exists $adders $arc]} {
+      set adder [dict get $adders $arc]
+      set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $adder}]}] ,]
+      set line "$head$numbers$tail"
+      incr adjusted
+      if {$adder > [lindex $largest 0]} {
+        set largest [list $adder "$pin $side to $related"]
+      }
+    }
+  } elseif {[string match *values(* $line] && $type in {setup_rising hold_rising}} {
+    error "write_timing_model: a constraint table of $pin spans lines: $line"
+  }
+  lappend lines $line
+}
+if {!$adjusted} {
+  error "write_timing_model: no input constraint took its derate"
+}
+set text [join $lines \n]
 set caveat "Arcs through the SRAM macros rest on their typical-only models, so their figures are estimates."
 set notes [list "Timing model of hle, $mode mode, $kit_corner corner, written by write_timing_model from the final database." \
   $caveat \
-  "Port budgets count from the mean clock arrival at the port registers. Times in ps."]
+  "Port budgets count from the mean clock arrival at the port registers. Times in ps." \
+  [format "Input setup and hold constraints carry the 5%% OCV derate of their worst path inside the block, %d tables, largest %.1f ps (%s)." \
+    $adjusted [lindex $largest 0] [lindex $largest 1]]]
 lappend notes {*}$references
 dict for {key ports} $budgets {
   lappend notes "budget $key ports [llength $ports] [join [lsort -unique $ports] { }]"

@@ -54,9 +54,8 @@ at SS). Run S9, one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an
 empty folder, had not ended at this commit.
 
 Open in `signoff/pending`: clocks (fixed on F9, not yet signed off by one
-clean run), and model_top (the Liberty models read lclk up to 31.5 ps
-optimistic against the flat block, since write_timing_model leaves out the
-OCV derate).
+clean run). The Liberty models now carry the OCV derate in their input
+constraints, and `make views-check` passes on F9's views (model_top closed).
 
 The table gives F5 (signed off, run S5) and F9 (open, S8's folder carried
 on), each from sign-off and the own checks on its final database.
