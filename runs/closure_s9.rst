@@ -66,14 +66,29 @@ the checkout at the end of each stage.
      - no violation
    * - eco_full
      - 7,961
-     - the figures of S8's first round (556 cells, 2,614 nets), routed
-       whole after DRT-1231 with no violation
+     - 556 cells changed, 2,614 nets; routed whole after DRT-1231
+   * - eco_again
+     - 4,172
+     - 4 cells changed, 7 nets; setup repair stopped on RSZ-0074 and the
+       round went on; routed whole after DRT-1231
+   * - eco (shift)
+     - 1,513
+     - 18 cells changed, 27 nets; incremental route clean
+   * - eco_vt, final
+     - 38, 55
+     - two drivers to SLVT, one net left at 318.6 ps
+   * - extractions
+     - 32 to 40 each
+     -
 
-The route and the first ECO round ran beside the preview below and its
-views, and took 542 s and 2,389 s longer than in S8.
+The route and the first two ECO rounds ran beside the preview below, its
+views and a trial of the timing models, and took 542 s, 2,389 s and 468 s
+longer than the same work on S8's folder. Every ECO line of S9's logs equals
+the preview's, and so does the final DEF, byte for byte. The final ``.odb``
+files differ in 116 bytes of binary data that the DEF does not carry (not
+traced), and the GDS files in their time stamps.
 
-At the commit that holds this record, S9 was in its second full ECO round,
-which is the preview's hand-run stage below.
+S9's sign-off had not ended at the commit that holds this record.
 
 Preview on S8's folder
 ----------------------
