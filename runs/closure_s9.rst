@@ -88,7 +88,24 @@ the preview's, and so does the final DEF, byte for byte. The final ``.odb``
 files differ in 116 bytes of binary data that the DEF does not carry (not
 traced), and the GDS files in their time stamps.
 
-S9's sign-off had not ended at the commit that holds this record.
+Sign-off
+--------
+
+``signoff run signoff/hle.toml --record`` on S9's final database passed
+every group and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 811 s
+   PASS  slack        66 of 66 items passed, 814 s
+   PASS  drc          3 of 3 items passed, 2317 s
+   PASS  clocks       27 of 27 items passed, 3730 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS hle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_search_mps=1066.1 bench_search_latency_ns=30.008 synth_cells=53664 die_area_um2=36249 core_area_um2=34609 cell_area_um2=11507 wire_length_um=8.6927e+05 power_mw=124.81 period_ns=0.938 setup_slack_ns=0.008755 hold_slack_ns=0.00167 timed_endpoints=1.0762e+05 exceptions=36 excepted_endpoints=652 max_delays_ns=3.076
+
+The figures equal the preview's. S9's own checks had not ended at the
+commit that holds this record.
 
 Preview on S8's folder
 ----------------------
@@ -248,7 +265,8 @@ groups.
 Not run or still open
 ---------------------
 
-- One clean ``make signoff`` of one commit with SIGNOFF PASS (S9 above).
+- One ``make signoff`` of one commit from start to end: S9's checkout
+  moved once, as above.
 - DRT-1231 in the incremental ECO routes was not traced inside the router.
   Each full round costs about 50 minutes of whole route because of it.
 - RSZ-0074 was not traced inside the resizer. The second round leaves the

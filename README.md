@@ -13,8 +13,8 @@ OpenROAD scripts driven by make.
 
 ![HLE layout F9: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
 
-The picture is the final database of layout F9 (S8's build folder carried
-on, runs/closure_s9.rst), drawn by `make images`. Its eclk tree is in
+The picture is the final database of layout F9 (run S9,
+runs/closure_s9.rst), drawn by `make images`. Its eclk tree is in
 runs/clock_tree_f9.png, and F7's and F5's in runs/clock_tree_f7.png and
 runs/clock_tree_f5.png.
 
@@ -25,7 +25,7 @@ runs/clock_tree_f5.png.
 gave `SIGNOFF PASS hle: 28 passed`, every own check passed, and
 `signoff run --release` passed at commit 038edec. Its checkout moved once
 during detailed routing, to a commit that changes no stage input
-(runs/closure_s5.rst). runs/signoff.csv is still that run's record. A second
+(runs/closure_s5.rst). runs/signoff.csv was that run's record until run S9. A second
 `make signoff` of the same flow from an empty folder (run S6) gave
 databases equal to S5's byte for byte from the floorplan to the second ECO
 round, and was stopped in the shift round to free memory.
@@ -41,26 +41,27 @@ registers. S8 stopped in its ECO rounds, and three fixes to the ECO stage
 followed: it judges every route, keeps each extraction apart and routes a
 failed round whole in a new session.
 
-**Layout F9** is what the current commit builds, and it is **not yet signed
-off**. Two more fixes came in (runs/closure_s9.rst): a second ECO round that
-began with setup met goes on when its setup repair stops on RSZ-0074, and
-the slew stage stops only on a pin still over the limit. S8's build folder,
-whose first ECO round was clean, was carried through the rest of the flow
-and sign-off with these fixes, its second full ECO round by hand. Its sign-off
-passed all 28 technical groups, including clocks (36.7 ps at TT), and
-failed only the record group, because runs/signoff.csv still holds S5's
-figures. Every own check passed, and `make eclk-pulse-sdf` passed (0.461 ns
-at SS). Run S9, one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an
-empty folder, had not ended at this commit.
+**Layout F9** (run S9, runs/closure_s9.rst) is what the current commit
+builds, and it is **signed off**. Two more fixes came in: a second ECO round
+that began with setup met goes on when its setup repair stops on RSZ-0074,
+and the slew stage stops only on a pin still over the limit. `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`, started in a fresh clone of commit
+62eaa8f with an empty build folder, gave `SIGNOFF PASS hle: 28 passed`,
+and its own checks had not ended at this commit. Its checkout moved once, during the first ECO round, to
+commit bbd30cf, which changes only the slew stage's script. That was before
+the slew stage ran, so every stage ran with the inputs of bbd30cf.
+runs/signoff.csv is S9's record. The same stages on S8's build folder, ahead
+of S9, gave the same final layout (the DEF byte for byte), and the
+pictures, the views and `make eclk-pulse-sdf` (0.461 ns at SS) come from
+that copy.
 
-Open in `signoff/pending`: clocks (fixed on F9, not yet signed off by one
-clean run). The Liberty models now carry the OCV derate in their input
-constraints, and `make views-check` passes on F9's views (model_top closed).
+`signoff/pending` is empty. The Liberty models carry the OCV derate in their
+input constraints, and `make views-check` passes on F9's views.
 
-The table gives F5 (signed off, run S5) and F9 (open, S8's folder carried
-on), each from sign-off and the own checks on its final database.
+The table gives F5 (release 1.0) and F9, each from its run's sign-off and
+own checks on its final database.
 
-| Target | Limit | F5, run S5 (signed off) | F9, S8's folder carried on (open) |
+| Target | Limit | F5, run S5 (signed off) | F9, run S9 (signed off) |
 |---|---|---|---|
 | Search rate, full, L = 16 | at least 1,066 M/s | 1,066.1 M/s | 1,066.1 M/s |
 | Search latency, FIFO to FIFO | at most L + 9 cycles | asserted in every run; 30.0 ns link to link at L = 16 | the same |
