@@ -104,8 +104,11 @@ every group and wrote runs/signoff.csv:
    SIGNOFF PASS hle: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    figures: bench_search_mps=1066.1 bench_search_latency_ns=30.008 synth_cells=53664 die_area_um2=36249 core_area_um2=34609 cell_area_um2=11507 wire_length_um=8.6927e+05 power_mw=124.81 period_ns=0.938 setup_slack_ns=0.008755 hold_slack_ns=0.00167 timed_endpoints=1.0762e+05 exceptions=36 excepted_endpoints=652 max_delays_ns=3.076
 
-The figures equal the preview's. S9's own checks had not ended at the
-commit that holds this record.
+The figures equal the preview's. ``make check-own`` then passed, with the
+preview's figures: scan shift through 16 chains, SLVT share 4.85%, outline
+and pins, idle power 8.4% (4.261 of 51.009 mW), the switch test on the
+routed netlist (10 of 10) and the eclk tree at every corner of full and
+econ. The run ended at 06:20 UTC, 6 hours 45 minutes after it started.
 
 Preview on S8's folder
 ----------------------

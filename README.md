@@ -47,7 +47,7 @@ that began with setup met goes on when its setup repair stops on RSZ-0074,
 and the slew stage stops only on a pin still over the limit. `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`, started in a fresh clone of commit
 62eaa8f with an empty build folder, gave `SIGNOFF PASS hle: 28 passed`,
-and its own checks had not ended at this commit. Its checkout moved once, during the first ECO round, to
+and every own check passed (`check-own: PASS`). Its checkout moved once, during the first ECO round, to
 commit bbd30cf, which changes only the slew stage's script. That was before
 the slew stage ran, so every stage ran with the inputs of bbd30cf.
 runs/signoff.csv is S9's record. The same stages on S8's build folder, ahead
