@@ -47,9 +47,11 @@ that began with setup met goes on when its setup repair stops on RSZ-0074,
 and the slew stage stops only on a pin still over the limit. `make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`, started in a fresh clone of commit
 62eaa8f with an empty build folder, gave `SIGNOFF PASS hle: 28 passed`,
-and every own check passed (`check-own: PASS`). Its checkout moved once, during the first ECO round, to
-commit bbd30cf, which changes only the slew stage's script. That was before
-the slew stage ran, so every stage ran with the inputs of bbd30cf.
+and every own check passed (`check-own: PASS`). Its checkout moved once,
+during the first ECO round, to commit bbd30cf, which changes only the slew
+stage's script. That was before the slew stage ran, so every stage ran with
+the inputs of bbd30cf. A run of one commit from start to end is still to be
+made.
 runs/signoff.csv is S9's record. The same stages on S8's build folder, ahead
 of S9, gave the same final layout (the DEF byte for byte), and the
 pictures, the views and `make eclk-pulse-sdf` (0.461 ns at SS) come from
