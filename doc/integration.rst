@@ -125,7 +125,8 @@ Clocks
 eclk is the output of the block's glitch-free selector, which passes
 ``mclk_hi`` or ``mclk_lo``, and then four root gates and a free-running branch.
 Both sources must toggle during the power-up reset, at least four cycles each,
-because the selector cannot turn off a stopped source. A mode change gives no
+because the selector cannot turn off a stopped source. The HLE interface
+(Resets) gives when a source may stop at other times. A mode change gives no
 eclk phase shorter than a source phase. The cell delays on the way to the
 registers stretch the high phase and shorten the low phase, by 36 ps at SS
 (``mclk_hi`` low phase of 469 ps arrives as 432 ps at the root of eclk) and
@@ -285,7 +286,8 @@ in reset.
    * - ``erst_n`` and ``crst_n``
      - 40 ns
      - The power-up reset: everything above, and eclk returns to ``mclk_lo``
-       (econ, latency 12).
+       (econ, latency 12). The HLE interface (Resets) gives when the
+       controllers must run on ``mclk_lo`` after it.
 
 The minimum lengths are eight cycles of the slowest clock that a reset reaches
 in functional mode. The block does not clear the bucket memories, so the

@@ -235,7 +235,9 @@ Link response
 
 Every taken request gets exactly one response, and responses leave in the
 order the requests were taken. ``lnk_rsp_ready`` is the load enable of the
-response register, so a response can be taken at every edge.
+response register, so a response can be taken at every edge. An empty response
+register loads without it, so ``lnk_rsp_valid`` does not wait for
+``lnk_rsp_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +328,7 @@ ports in cycle t is on ``memN_rdata`` in cycle t + L and is captured at the
 edge that ends that cycle. The controller keeps command order within a
 channel, so a read after a write returns the written data. A search, insert or
 delete reads in the same cycle on all four channels, at the bucket index given
-by that channel's hash of the key.
+by that channel's hash of the key. A reserved opcode reads no channel.
 
 A bucket holds two 128-bit slots, slot 0 in bits 127:0 and slot 1 in bits
 255:128.
@@ -428,10 +430,12 @@ host then lowers ``csr_req``, and ``csr_ack`` falls before the next access is
 taken. The block has used the fields by the time it raises ``csr_ack``, so the
 host may change them once ``csr_ack`` is 1, also while ``csr_req`` is still 1.
 They are ignored until ``csr_ack`` has fallen and ``csr_req`` rises again.
-Registers of the engine are reached through a handshake into eclk, so their
-accesses take several eclk and cclk cycles and wait while eclk is
-stopped. Unmapped addresses read 0 and ignore writes; writes to read-only
-registers are ignored.
+STATUS, OVF_COUNT and the OVF_KEY registers are the engine's registers. They
+are reached through a handshake into eclk, so their accesses take several eclk
+and cclk cycles and wait while eclk is stopped. ``crst_n`` keeps them, so
+CHANGE_BUSY shows a mode change that goes on through ``crst_n`` until it ends,
+and their accesses are answered also while ``erst_n`` is low. Unmapped
+addresses read 0 and ignore writes; writes to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +505,8 @@ registers are ignored.
      - 0
      - [7:0] key [103:96]; [27:8] result.
 
+Bits outside the fields read 0.
+
 Mode change
 -----------
 
@@ -520,7 +526,8 @@ new mode. A read of STATUS while CHANGE_BUSY is 1 therefore shows the old or
 the new mode in these fields, and once CHANGE_BUSY reads 0 after a MODE write
 they show the new mode. The stash, lock table and insert queue keep their
 contents. A write of MODE while CHANGE_BUSY is 1 is taken after the running
-change ends.
+change ends. A MODE write while ``erst_n`` is low or during the stash clear is
+carried out once the stash clear has ended.
 
 Resets
 ------
@@ -568,11 +575,17 @@ reset, including the far side of a FIFO.
      - 40 ns
      - Everything above. ACTIVE_SEL returns to econ and ACTIVE_LAT to
        LAT_ECON's reset value, and the selector moves eclk to mclk_lo through
-       its handshake. This is the power-up reset.
+       its handshake. This is the power-up reset. An overlap of ``erst_n`` and
+       ``crst_n`` of any length acts as this reset, with each held for its own
+       minimum length. The engine does not wait for ``memN_clk_ack`` after
+       this reset. It starts passes when the stash clear ends, so every
+       controller must run on mclk_lo by then, or the system must send no
+       request until all do.
 
 Both ``mclk_hi`` and ``mclk_lo`` must toggle during the power-up reset, at
 least four cycles each, since the clock selector cannot turn off a source
-whose clock is stopped.
+whose clock is stopped. Outside the power-up reset the source that eclk does
+not use may stop, and it must run again before a MODE write selects it.
 
 The minimum lengths are eight cycles of the slowest clock that a reset
 reaches in functional mode (eclk at 800 MHz for ``erst_n`` and ``lrst_n``,

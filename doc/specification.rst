@@ -288,9 +288,11 @@ A free slot is the first in the order channel 0 slot 0, channel 0 slot 1, up
 to channel 3 slot 1. The candidates for a victim are the slots the pass read
 (all eight for an insert, those of the usable buckets for a kick). The victim
 is the candidate with the lowest age, and among equal ages the first at or
-after a position (0 to 7) taken from a 16-bit LFSR
-(x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1 at reset), which steps once for
-every insert and kick at 5 + L.
+after a position (0 to 7) in the same order, wrapping from 7 to 0. The
+position is bits 2:0, before the pass's step, of a 16-bit LFSR
+(x^16 + x^14 + x^13 + x^11 + 1, seed 0xACE1 at reset), which shifts left with
+bit 15 xor bit 13 xor bit 12 xor bit 10 into bit 0, and steps once for every
+insert and kick at 5 + L.
 
 The retry register is taken in every cycle it holds a kick, so a register
 loaded at the end of cycle t is empty again at the end of t + 1, and one
@@ -668,7 +670,7 @@ shows the change until eclk has ended it. A second MODE write during a change
 gets its acknowledge only after the change has ended. ``crst_n`` alone during
 a change lets it finish with the select and latency already taken, while MODE
 and the latency registers return to their reset values. ``erst_n`` alone lets
-it finish too, since the engine is idle in reset. Both together abort it and
+it finish too, once the stash clear has ended. Both together abort it and
 return to econ.
 
 Floorplan and clocking
