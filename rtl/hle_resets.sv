@@ -21,7 +21,11 @@ module hle_resets (
   logic fifo_release;
 
   // ECLK
-  hle_reset_sync u_engine_sync (
+  // The eclk resets rise and fall at eclk edges, since logic that a reset does
+  // not clear reads it: the link reset stops the engine's takes and commits, the
+  // FIFO ends gate their macro enables with theirs, and the engine reset holds
+  // the root gates open.
+  hle_reset_sync #(.ASYNC_ASSERT(1'b0)) u_engine_sync (
     .clk        (eclk),
     .rst_n      (erst_n),
     .release_in (1'b1),
@@ -29,7 +33,7 @@ module hle_resets (
     .rst        (engine_rst)
   );
 
-  hle_reset_sync u_link_sync (
+  hle_reset_sync #(.ASYNC_ASSERT(1'b0)) u_link_sync (
     .clk        (eclk),
     .rst_n      (lrst_n),
     .release_in (1'b1),
@@ -37,7 +41,7 @@ module hle_resets (
     .rst        (link_rst)
   );
 
-  hle_reset_sync u_control_engine_sync (
+  hle_reset_sync #(.ASYNC_ASSERT(1'b0)) u_control_engine_sync (
     .clk        (eclk),
     .rst_n      (crst_n),
     .release_in (1'b1),
@@ -54,14 +58,16 @@ module hle_resets (
   // LCLK
   // The link end of both FIFOs leaves reset only after the eclk end has left it,
   // so no link port takes a transfer while the far end is still in reset. The
-  // release is taken from one flop, since fifo_rst is a gate output.
+  // release is taken from one flop, since fifo_rst is a gate output. The pins are
+  // sampled at lclk edges, as in eclk, because the egress read enable reads the
+  // reset.
   always_ff @(posedge eclk) begin
     fifo_release <= !fifo_rst;
   end
 
   assign fifo_rst_n = erst_n & lrst_n;
 
-  hle_reset_sync u_link_fifo_sync (
+  hle_reset_sync #(.ASYNC_ASSERT(1'b0)) u_link_fifo_sync (
     .clk        (lclk),
     .rst_n      (fifo_rst_n),
     .release_in (fifo_release),
@@ -70,6 +76,8 @@ module hle_resets (
   );
 
   // CCLK
+  // Asserted at once: only the control port's registers read it, and it clears
+  // each of them.
   hle_reset_sync u_control_sync (
     .clk        (cclk),
     .rst_n      (crst_n),
