@@ -74,8 +74,14 @@ reason = "each controller acknowledges its clock select from its own clock, asyn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_ack", "access_req", "mode_ack", "mode_req", "discard_busy"]
+from = ["access_ack", "access_req", "mode_ack", "mode_req"]
 reason = "four-phase handshakes between cclk and eclk, one two-stage synchronizer each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["discard_busy"]
+to = ["u_ingress.u_discard_sync.stage"]
+reason = "a level from eclk into lclk, high from a link reset until the passes taken before it have left the engine; two stages in lclk, read only by the ready register, so a late capture moves lnk_req_ready by one lclk cycle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,9 +94,22 @@ from = ["u_egress.read_gray", "u_egress.u_write_sync.d", "u_ingress.commit_gray"
 reason = "Gray-coded pointers of the two-clock FIFOs, one bit change per word, checked by the bench"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["erst_n", "lrst_n", "crst_n"]
+to = ["u_resets.u_engine_sync.stage", "u_resets.u_link_sync.stage", "u_resets.u_control_engine_sync.stage", "u_resets.u_link_fifo_sync.stage"]
+reason = "the eclk and lclk resets: each pin is sampled by a two-stage synchronizer without clear, for assertion as for release, so every register behind it sees the reset change only at a clock edge, also those that it does not clear; the link FIFO's synchronizer also takes the eclk end's release"
+
+[[crossing]]
 scheme = "reset"
-from = ["lrst_n", "erst_n", "crst_n"]
-reason = "asynchronous reset inputs, asserted asynchronously and released through the reset synchronizers"
+from = ["crst_n"]
+to = ["u_resets.u_control_sync.stage"]
+reason = "the cclk reset: the pin clears the two stages at once and they release it after two cclk edges; it is read only by the control port's registers, and it clears each of them"
+
+[[crossing]]
+scheme = "reset"
+from = ["erst_n", "crst_n"]
+to = ["u_clocks.u_clock_select.u_select_high_sync.stage", "u_clocks.u_clock_select.u_select_low_sync.stage"]
+reason = "the power-up reset turns the selector's select to mclk_lo at once, and the select enters each source's clock through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
