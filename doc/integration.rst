@@ -256,9 +256,10 @@ MODE write during a change is taken after the change ends.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-every clock it reaches. No port accepts a transfer while the logic behind it is
-in reset.
+Each reset is released through a synchronizer in every clock it reaches.
+``erst_n`` and ``lrst_n`` are also sampled on assertion, so they act two or
+three clock edges after the pin falls, and ``crst_n`` acts at once. No port
+accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -525,9 +525,13 @@ change ends.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in every
-clock it reaches. No port accepts a transfer while the logic behind it is in
-reset, including the far side of a FIFO.
+Each reset is released synchronously in every clock it reaches. ``erst_n``
+and ``lrst_n`` also act at clock edges: the engine and both FIFOs enter reset
+at the second or third edge of their clock after the pin falls, and
+``lnk_req_ready`` and ``lnk_rsp_valid`` fall within four lclk cycles. A
+transfer in those cycles is dropped with the FIFO. ``crst_n`` clears the
+control port at once. No port accepts a transfer while the logic behind it is
+in reset, including the far side of a FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +546,7 @@ reset, including the far side of a FIFO.
        registers. The stash is cleared after release (256 cycles,
        INIT_BUSY), during which requests are taken on the link but not
        started. ``lnk_req_ready`` and ``lnk_rsp_valid`` are 0 during the
-       reset. The
+       reset, from four lclk cycles after ``erst_n`` falls at the latest. The
        clock selector, MODE, LAT_FULL, LAT_ECON, ACTIVE_SEL and ACTIVE_LAT are
        kept. Bucket memories are outside and keep their contents, so the system
        clears them as after power-up.
@@ -554,8 +558,9 @@ reset, including the far side of a FIFO.
        dropped with the FIFO. Since passes commit in request order, the
        requests without a response that acted on the table are the first
        ones of them, in order. ``lnk_req_ready`` stays 0 until the last
-       committed pass has left the pipeline, about L + 12 eclk cycles after
-       release.
+       committed pass has left the pipeline, about L + 13 eclk cycles after
+       ``lrst_n`` falls (L + 15 when the synchronizers resolve late), and
+       for at least 3 eclk and 3 lclk cycles after release.
    * - ``crst_n``
      - 40 ns
      - Clears the control port and MODE, LAT_FULL and LAT_ECON to their

@@ -519,9 +519,16 @@ until its chains have carried the source's reset value.
 Resets
 ------
 
-Each reset is asserted asynchronously and released after two edges of each
-clock that it reaches, through a reset synchronizer that ``test_mode``
-bypasses. Behind the synchronizers every register has a synchronous reset.
+Each reset enters each clock that it reaches through a two-stage reset
+synchronizer that ``test_mode`` bypasses, and behind the synchronizers every
+register has a synchronous reset. In eclk and lclk the stages sample the pin,
+so a reset rises and falls only at an edge of its clock, two edges after the
+pin (three when the first stage resolves late). Logic that a reset does not
+clear can therefore read it: the link reset stops the engine's takes and
+cycle 3 commits, the FIFO ends gate their macro enables with their resets, and
+the engine reset holds the root gates open. In cclk the pin clears the stages,
+so the control reset rises at once and falls two cclk edges after the pin.
+Only the control port's registers read it, and it clears each of them.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +565,8 @@ takes a transfer while the far end of a FIFO is still in reset. With ideal
 synchronizers ``lnk_req_ready`` rises 3 eclk and 3 lclk cycles after
 ``erst_n`` or ``lrst_n`` is released (5.5 ns in full, 6.4 ns in econ), and
 one cycle of each later at worst. On assertion, ``lnk_req_ready`` and
-``lnk_rsp_valid`` fall at the next lclk edge, and a transfer at that edge is
+``lnk_rsp_valid`` fall at the third lclk edge after the pin falls (the fourth
+when the first stage resolves late), and a transfer at an earlier edge is
 dropped with the FIFO. Both ``mclk_hi`` and ``mclk_lo`` must toggle during the
 power-up reset (four cycles each at least), since the selector cannot turn off
 a source whose clock is stopped. After a link
@@ -571,12 +579,13 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 A domain is released two of its own edges after the reset pin rises. Before
-that, every register that the reset clears must have seen an edge, and every
-synchronizer chain into the domain must have carried its source's reset value.
-A source register is cleared at the first edge of its own clock, and its chain
-needs three edges of the destination clock (two stages and the sampling edge).
-The worst crossing is one cycle of the source clock plus three of the
-destination clock, with eclk at 800 MHz:
+that, every register that the reset clears must have seen an edge in reset,
+and every synchronizer chain into the domain must have carried its source's
+reset value. A source register in eclk or lclk is cleared at the third edge of
+its own clock after the pin falls (two synchronizer stages, then its own
+edge), and one in cclk at the first. Its chain needs three edges of the
+destination clock (two stages and the sampling edge). The worst crossings,
+with eclk at 800 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -586,25 +595,33 @@ destination clock, with eclk at 800 MHz:
      - Need (ns)
      - Minimum (ns)
    * - ``erst_n``, ``lrst_n``
-     - lclk source, eclk chain: 0.89 + 3 x 1.25
-     - 4.6
+     - lclk source, eclk chain, or the reverse: 3 x 0.89 + 3 x 1.25
+     - 6.4
      - 10 (8 eclk cycles at 800 MHz)
    * - ``crst_n``
      - cclk source, eclk chain: 5 + 3 x 1.25
      - 8.8
      - 40 (8 cclk cycles)
    * - ``erst_n`` and ``crst_n``
-     - the selector's move to ``mclk_lo`` (at worst 4 x 0.94 + 5 x 1.25 =
-       10.0), then eclk source, cclk chain: 1.25 + 3 x 5
-     - 26.3
+     - eclk source cleared at the end of the selector's move to ``mclk_lo``
+       at worst (4 x 0.94 + 5 x 1.25 = 10.0), then cclk chain: 3 x 5
+     - 25.0
      - 40
+
+The power-up reset turns the select to ``mclk_lo`` at once, and in full the
+``mclk_hi`` gate passes three more edges before it closes, which clear the
+eclk registers. Only when the first stage of the eclk synchronizer resolves
+late does the clearing edge come after the move, at the first ``mclk_lo``
+edge.
 
 Each minimum is eight cycles of the slowest clock that the reset reaches, at
 least 1.5 times the need. With ``crst_n`` alone the eclk side of the control
 crossing is not reset. It drops its acknowledge when the request falls, and the
-control port waits for that before it takes an access. A reset that falls in
-the eclk gap of a clock switch needs no more, since the eclk domain is released
-only by eclk edges after the gap.
+control port waits for that before it takes an access. A reset that overlaps
+the eclk gap of a clock switch needs no more. The gap lasts at most five
+periods of the new source (6.25 ns from full to econ), so a pin that is low for
+10 ns is still sampled at two eclk edges at least, and the eclk domain is
+released only by edges after the gap.
 
 A control reset that falls just after a MODE write has been acknowledged does
 not stop the change. ``csr_ack`` and ``mode_req`` rise at the same cclk edge,
