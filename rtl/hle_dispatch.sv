@@ -129,8 +129,18 @@ module hle_dispatch
   end
 
   // CHECKS
+  // Checks run once a reset has acted, since a reset reaches the registers two
+  // edges after its pin and a run may start from any state.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & !rst) begin
       assert ((s3_read & channel_write) == '0)
         else $error("read and write on one channel in one cycle");
     end

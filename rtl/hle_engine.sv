@@ -539,6 +539,9 @@ module hle_engine
   // CHECKS
   // Every chain has at most one kick task, from its push at 8 + L until its pass
   // commits at cycle 3, so the insert queue takes one write a cycle at most.
+  // Checks run once a reset has acted, since a reset reaches the registers two
+  // edges after its pin and a run may start from any state.
+  logic checking = 1'b0;
   logic [(1<<ENTRY_W)-1:0] task_outstanding;
   int unsigned cycle;
   int unsigned take_time [64];
@@ -548,6 +551,7 @@ module hle_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      checking <= 1'b1;
       cycle <= 0;
     end else begin
       cycle <= cycle + 1;
@@ -571,7 +575,7 @@ module hle_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking & !rst) begin
       if (response_valid) begin
         assert (cycle - take_time[slot7] == 32'(active_lat) + 32'd7)
           else $error("pass latency %0d, expected L + 7 = %0d", cycle - take_time[slot7], active_lat + 7);

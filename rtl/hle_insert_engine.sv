@@ -379,8 +379,18 @@ module hle_insert_engine
   assign write_busy = stash_valid | (write_valid != '0);
 
   // CHECKS
+  // Checks run once a reset has acted, since a reset reaches the registers two
+  // edges after its pin and a run may start from any state.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking & !rst) begin
       assert (!(push & (queue_write - queue_read == 6'd32)))
         else $error("insert queue overflow");
       assert (!(bounce & retry_valid & !retry_take))

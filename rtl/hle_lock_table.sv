@@ -437,8 +437,18 @@ module hle_lock_table
   end
 
   // CHECKS
+  // Checks run once a reset has acted, since a reset reaches the registers two
+  // edges after its pin and a run may start from any state.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk_lock) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_lock) begin
+    if (checking & !rst) begin
       for (int e = 0; e < LOCK_ENTRIES; e++) begin
         assert (!(u6_valid & select6[e] & (u6_mem | u6_stash) & pending_visible[e] & (retire_count[e] != (LAT_W + 1)'(1))))
           else $error("entry %0d gets a second pending write", e);
@@ -456,7 +466,7 @@ module hle_lock_table
   end
 
   always_ff @(posedge clk_compare) begin
-    if (!rst) begin
+    if (checking & !rst) begin
       assert ((key_match & (key_match - 1'b1)) == '0)
         else $error("key matches more than one lock entry");
     end
