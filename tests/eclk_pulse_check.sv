@@ -60,8 +60,12 @@ module hle_eclk_pulse_check;
 
   // Short phases while the power-up reset holds the selector are not judged,
   // so watching starts when the bench releases the resets and checks outputs.
-  always @(hle_tb.checking) begin
-    if (hle_tb.checking && !watching) begin
+  // test_mode hands eclk to tclk at once and is static in use, so watching
+  // stops when it rises and starts again with the bench's next checks.
+  always @(hle_tb.checking or hle_tb.test_mode) begin
+    if (hle_tb.test_mode) begin
+      watching = 1'b0;
+    end else if (hle_tb.checking && !watching) begin
       watching = 1'b1;
       for (int i = 0; i < BRANCHES; i++) begin
         last_edge_ns[i] = -1.0;
