@@ -56,3 +56,5 @@ eco_again_t9,e19c7c9,22,second full ECO round by hand on S8's folder: a fresh gl
 signoff_s8e,62eaa8f,22,second full ECO round by hand on S8's folder: setup repair stops on RSZ-0074 and the round goes on; 4 cells changed; incremental route stopped (DRT-1231) and the whole route ended with no violation,8.1,,,,2.9,0,0,,,closure_s8.rst
 signoff_s8f,bbd30cf,22,"S8's folder carried on: second full round by hand (signoff_s8e), shift round, slew stage, final and make signoff (SIGNOFF FAIL: record only, since runs/signoff.csv holds S5's figures; 28 groups passed; check-own PASS)",8.8,48.7,6816.5,0,1.7,0,0,11507,67223,closure_s9.rst
 signoff_s9,bbd30cf,22,"make signoff from an empty folder, started at 62eaa8f, checkout moved to bbd30cf before the slew stage: SIGNOFF PASS hle: 28 passed",8.8,48.7,6816.5,0,1.7,0,0,11507,67223,closure_s9.rst
+reset_before,7f774ac,22,placement at 4 threads for the crossing check of the narrowed reset entries (crossings FAIL: 10 unlisted in full and in econ),,,,,,,,,59364,reset_assertion.rst
+reset_fixed,eb39ccf,22,placement at 4 threads for the crossing check of the narrowed reset entries (crossings PASS: 16 of 16),,,,,,,,,58734,reset_assertion.rst
