@@ -1,4 +1,4 @@
-// Reset synchronizer with synchronous release, and assertion either asynchronous or at a clock edge.
+// Reset synchronizer: synchronous release, assertion at once or at a clock edge.
 module hle_reset_sync #(
   parameter int STAGES = 2,
   parameter bit ASYNC_ASSERT = 1'b1   // 0: the pin is sampled by the stages, no clear
