@@ -35,6 +35,7 @@ module hle_dispatch
   input  logic [1:0]                       write_channel,   // channel within the bank
   input  logic [1:0][INDEX_W-1:0]          write_index,
   input  logic [1:0][BUCKET_W-1:0]         write_data,
+  input  logic [CHANNELS-1:0]              data_load,       // fetched image, held until its write is sent
 
   // COMMAND REGISTERS
   output logic [CHANNELS-1:0]              mem_cmd_valid,
@@ -110,9 +111,9 @@ module hle_dispatch
     end
   end
 
-  // Write data and address load in every cycle of the gated clock, since the controller
-  // reads them only with a valid command. The staging output holds between reads, so the
-  // data pins stay quiet during searches.
+  // The address loads in every cycle of the gated clock, since the controller reads it
+  // only with a valid command. Write data loads only in the cycle after its image is read
+  // from staging, and then holds until the write command, which may come later.
   always_ff @(posedge clk_issue) begin
     if (rst) begin
       mem_cmd_write <= '0;
@@ -124,7 +125,9 @@ module hle_dispatch
   always_ff @(posedge clk_issue) begin
     for (int c = 0; c < CHANNELS; c++) begin
       mem_cmd_addr[c] <= s3_read[c] ? s3_index[c] : write_index[c/2];
-      mem_cmd_wdata[c] <= write_data[c/2];
+      if (data_load[c]) begin
+        mem_cmd_wdata[c] <= write_data[c/2];
+      end
     end
   end
 

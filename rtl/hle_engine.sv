@@ -170,6 +170,7 @@ module hle_engine
   logic [1:0]             stash_way;
   slot_t                  stash_content;
   logic                   write_busy;
+  logic [CHANNELS-1:0]    data_load;
 
   // CREDITS
   logic [6:0]             in_flight;
@@ -228,6 +229,7 @@ module hle_engine
     .write_channel (write_channel),
     .write_index   (write_index),
     .write_data    (write_data),
+    .data_load     (data_load),
     .mem_cmd_valid (mem_cmd_valid),
     .mem_cmd_write (mem_cmd_write),
     .mem_cmd_addr  (mem_cmd_addr),
@@ -463,6 +465,7 @@ module hle_engine
     .retry_task        (retry_task),
     .retry_take        (retry_take),
     .stage_bank        (u7_bank),
+    .stage_mem         (u7_mem),
     .stage_channel     (u7_channel[0]),
     .stage_entry       (u7_entry),
     .stage_image       (side_image),
@@ -479,6 +482,7 @@ module hle_engine
     .write_channel_out (write_channel),
     .write_index       (write_index),
     .write_data        (write_data),
+    .data_load         (data_load),
     .write_pick        (write_pick),
     .stash_valid       (stash_valid),
     .stash_set         (stash_set),
@@ -486,6 +490,8 @@ module hle_engine
     .stash_content     (stash_content),
     .stash_pick        (stash_pick),
     .stash_port_busy   (read_valid),
+    .s1_valid          (s1_valid),
+    .s2_valid          (s2_valid),
     .bubble_request    (bubble_request),
     .bubble_taken      (bubble_taken),
     .write_busy        (write_busy)

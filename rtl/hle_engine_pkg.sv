@@ -18,9 +18,6 @@ package hle_engine_pkg;
   localparam logic [2:0] KIND_ERROR  = {1'b0, OP_RESERVED};
   localparam logic [2:0] KIND_KICK   = 3'd4;
 
-  // WRITE SCHEDULING
-  localparam int WRITE_WAIT = 4;                  // cycles before a write asks for an empty pass slot
-
   typedef struct packed {
     logic [2:0]          kind;
     logic [KEY_W-1:0]    key;

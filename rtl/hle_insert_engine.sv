@@ -27,6 +27,7 @@ module hle_insert_engine
 
   // STAGING WRITE, 7 + L
   input  logic [1:0]                       stage_bank,     // same write, one flag a bank
+  input  logic                             stage_mem,      // a bucket write, not a stash write
   input  logic                             stage_channel,  // channel within the bank
   input  logic [ENTRY_W-1:0]               stage_entry,
   input  logic [1:0][BUCKET_W-1:0]         stage_image,   // image formed on each side
@@ -47,7 +48,8 @@ module hle_insert_engine
   output logic [1:0]                       write_channel_out,
   output logic [1:0][INDEX_W-1:0]          write_index,
   output logic [1:0][BUCKET_W-1:0]         write_data,
-  output logic                             write_pick,     // a write command loads in the next cycle
+  output logic [CHANNELS-1:0]              data_load,      // the channel's data register takes write_data
+  output logic                             write_pick,     // a write command or its data loads in the next cycle
 
   // STASH WRITE
   output logic                             stash_valid,
@@ -58,6 +60,8 @@ module hle_insert_engine
   input  logic                             stash_port_busy, // a pass reaches 4 + L in the next cycle
 
   // EMPTY PASS SLOTS
+  input  logic                             s1_valid,
+  input  logic                             s2_valid,
   output logic                             bubble_request,
   input  logic                             bubble_taken,
   output logic                             write_busy
@@ -71,7 +75,6 @@ module hle_insert_engine
   logic [ENTRY_W-1:0]      stash_entry;
   logic [1:0]              stash_wait;
   logic [LAT_W:0]          stash_cooldown;
-  logic [1:0]              mem_cooldown;
 
   // INSERT QUEUE
   logic [5:0]                 queue_write;
@@ -151,11 +154,14 @@ module hle_insert_engine
 
   // WRITE SCHEDULER
   // Each channel picks its next waiting write, round robin over the entries, from
-  // registered state, and the pick is registered. In the next cycle each bank sends at
-  // most one of its two picks, into a channel that the pass now at cycle 2 will not read,
-  // taking the two channels in turn. A channel that has just sent waits one cycle, since
-  // its registered pick is the write just sent. A staging write or a stash write on the
-  // bank blocks the send.
+  // registered state, and the pick is registered. A bank reads the image of one pick a
+  // cycle from staging (a fetch) when it is neither written nor read for the stash, and
+  // the image then loads into that channel's data register, which holds it until the
+  // write is sent. Each bank sends at most one write a cycle, into a channel that the
+  // pass now at cycle 2 will not read. A fetched write is sent first, and otherwise a
+  // pick is fetched and sent in the same cycle. The pick of a channel stays while its
+  // write is fetched, and the next pick passes over it. A channel that has fetched and
+  // sent in one cycle waits one cycle, since its registered pick is the write just sent.
   logic [CHANNELS-1:0][LOCK_ENTRIES-1:0] above;
   logic [CHANNELS-1:0][LOCK_ENTRIES-1:0] pick;
   logic [CHANNELS-1:0]                   pick_valid;
@@ -165,17 +171,23 @@ module hle_insert_engine
   logic [CHANNELS-1:0][ENTRY_W-1:0]      picked_entry;
   logic [CHANNELS-1:0][INDEX_W-1:0]      picked_index;
   logic [CHANNELS-1:0]                   picked_valid;
+  logic [CHANNELS-1:0]                   held;           // the data register holds the pick's image
   logic [CHANNELS-1:0]                   sent_last;
-  logic [CHANNELS-1:0]                   ready;
+  logic [CHANNELS-1:0]                   fresh;          // pick that can be fetched
+  logic [CHANNELS-1:0]                   held_ready;
+  logic [CHANNELS-1:0]                   fresh_ready;
+  logic [CHANNELS-1:0]                   keep_pick;
+  logic [CHANNELS-1:0]                   sent;
+  logic [CHANNELS-1:0]                   fetched;
   logic [1:0]                            prefer_odd;     // the bank's odd channel goes first
-  logic [1:0]                            odd;
+  logic [1:0]                            odd;            // channel of the send
+  logic [1:0]                            fetch_odd;      // channel of the fetch
   logic [1:0]                            bank_busy;
-  logic [1:0]                            bank_waiting;
+  logic [1:0]                            bank_free;
   logic [1:0]                            send;
-  logic [1:0][ENTRY_W-1:0]               grant_entry;
+  logic [1:0]                            fetch;
   logic [1:0][BUCKET_W-1:0]              stage_read;
   logic [1:0]                            stash_read;     // the stash slot is read from bank W
-  logic [1:0][2:0]                       starve;
   logic [1:0][5:0]                       stage_address;
 
   assign bank_busy = stage_bank;
@@ -188,7 +200,7 @@ module hle_insert_engine
     logic [CHANNELS-1:0][INDEX_W-1:0] row;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int e = 0; e < LOCK_ENTRIES; e++) begin
-        waiting[e] = wait_mem[e] & (write_channel[e] == 2'(c));
+        waiting[e] = wait_mem[e] & (write_channel[e] == 2'(c)) & !(held[c] & picked[c][e]);
       end
       high = waiting & above[c];
       if (high != '0) begin
@@ -214,54 +226,80 @@ module hle_insert_engine
     if (rst) begin
       picked_valid <= '0;
     end else begin
-      picked_valid <= pick_valid;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!keep_pick[c]) begin
+          picked_valid[c] <= pick_valid[c];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk_insert) begin
-    picked <= pick;
-    picked_entry <= pick_entry;
-    picked_index <= pick_index;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!keep_pick[c]) begin
+        picked[c] <= pick[c];
+        picked_entry[c] <= pick_entry[c];
+        picked_index[c] <= pick_index[c];
+      end
+    end
   end
 
-  // send, one for each bank
+  // send and fetch, at most one of each a bank
   always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      ready[c] = picked_valid[c] & !sent_last[c] & !s2_reads[c];
-    end
     mem_sent = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fresh[c] = picked_valid[c] & !held[c] & !sent_last[c];
+      held_ready[c] = held[c] & !s2_reads[c];
+    end
     for (int b = 0; b < 2; b++) begin
-      bank_waiting[b] = picked_valid[2*b] | picked_valid[2*b+1];
-      odd[b] = ready[2*b+1] & (!ready[2*b] | prefer_odd[b]);
-      send[b] = (ready[2*b] | ready[2*b+1]) & !bank_busy[b] & !((b == 0) & stash_pick);
-      grant_entry[b] = odd[b] ? picked_entry[2*b+1] : picked_entry[2*b];
+      bank_free[b] = !bank_busy[b] & !((b == 0) & stash_pick);
+      for (int i = 0; i < 2; i++) begin
+        fresh_ready[2*b+i] = fresh[2*b+i] & !s2_reads[2*b+i] & bank_free[b];
+      end
+      if (held_ready[2*b] | held_ready[2*b+1]) begin
+        odd[b] = held_ready[2*b+1] & (!held_ready[2*b] | prefer_odd[b]);
+      end else begin
+        odd[b] = fresh_ready[2*b+1] & (!fresh_ready[2*b] | prefer_odd[b]);
+      end
+      send[b] = held_ready[2*b] | held_ready[2*b+1] | fresh_ready[2*b] | fresh_ready[2*b+1];
+
+      // a fetch and send in one cycle, or a fetch of a pick that waits for its channel
+      if (send[b] & !held[2*b+odd[b]]) begin
+        fetch[b] = 1'b1;
+        fetch_odd[b] = odd[b];
+      end else begin
+        fetch_odd[b] = fresh[2*b+1] & (!fresh[2*b] | prefer_odd[b]);
+        fetch[b] = bank_free[b] & (fetch_odd[b] ? fresh[2*b+1] : fresh[2*b]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        sent[2*b+i] = send[b] & (odd[b] == 1'(i));
+        fetched[2*b+i] = fetch[b] & (fetch_odd[b] == 1'(i));
+      end
       if (send[b]) begin
         mem_sent |= odd[b] ? picked[2*b+1] : picked[2*b];
       end
     end
-    write_pick = send != '0;
+    keep_pick = (held | fetched) & ~sent;
+    write_pick = (send != '0) | (fetch != '0);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       above <= '0;
+      held <= '0;
       sent_last <= '0;
+      data_load <= '0;
       prefer_odd <= '0;
       write_valid <= '0;
-      starve <= '0;
     end else begin
       write_valid <= send;
+      held <= keep_pick;
+      sent_last <= sent & fetched;
+      data_load <= fetched;
       for (int b = 0; b < 2; b++) begin
-        sent_last[2*b] <= send[b] & !odd[b];
-        sent_last[2*b+1] <= send[b] & odd[b];
         if (send[b]) begin
           prefer_odd[b] <= !odd[b];
           above[2*b+odd[b]] <= LOCK_ENTRIES'(bits_above(32'(picked[2*b+odd[b]])));
-        end
-        if (send[b] | !bank_waiting[b]) begin
-          starve[b] <= '0;
-        end else if (starve[b] != '1) begin
-          starve[b] <= starve[b] + 1'b1;
         end
       end
     end
@@ -282,7 +320,7 @@ module hle_insert_engine
   for (genvar b = 0; b < 2; b++) begin : g_stage
     hle_sram_64x256 u_ram (
       .clk     (clk_insert),
-      .ce_in   (bank_busy[b] | send[b] | stash_read[b]),
+      .ce_in   (bank_busy[b] | fetch[b] | stash_read[b]),
       .we_in   (bank_busy[b]),
       .addr_in (stage_address[b]),
       .wd_in   (stage_image[b]),
@@ -292,7 +330,7 @@ module hle_insert_engine
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      stage_address[b] = {grant_entry[b], odd[b]};
+      stage_address[b] = {fetch_odd[b] ? picked_entry[2*b+1] : picked_entry[2*b], fetch_odd[b]};
       if (bank_busy[b]) begin
         stage_address[b] = {stage_entry, stage_channel};
       end else if ((b == 0) & stash_pick) begin
@@ -337,14 +375,24 @@ module hle_insert_engine
   assign stash_content = stage_read[0][SLOT_W-1:0];
 
   // BUBBLES
-  // A write that waits too long gets a pass slot with no pass in it. One bubble frees
-  // every channel and, L + 3 cycles later, the stash port.
+  // A write counts from its staging at 7 + L, so that a bubble taken then reaches cycle 2
+  // when the write can first be sent. A bank asks for a bubble while it has more staged
+  // writes than an empty slot at cycle 2 sends now. No bubble follows an empty slot, since
+  // a channel that fetches and sends in one cycle cannot send in the next.
+  logic [1:0][ENTRY_W:0] queued;                 // bucket writes staged and not sent
+  logic [1:0]            staged;
+
+  assign staged = stage_mem ? stage_bank : 2'b00;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      queued <= '0;
       stash_wait <= '0;
       stash_cooldown <= '0;
-      mem_cooldown <= '0;
     end else begin
+      for (int b = 0; b < 2; b++) begin
+        queued[b] <= queued[b] + (ENTRY_W + 1)'(staged[b]) - (ENTRY_W + 1)'(send[b]);
+      end
       if ((wait_stash == '0) | stash_pick) begin
         stash_wait <= '0;
       end else if (stash_wait != '1) begin
@@ -352,14 +400,8 @@ module hle_insert_engine
       end
       if (bubble_taken) begin
         stash_cooldown <= (LAT_W + 1)'(active_lat) + (LAT_W + 1)'(5);
-        mem_cooldown <= 2'd3;
-      end else begin
-        if (stash_cooldown != '0) begin
-          stash_cooldown <= stash_cooldown - 1'b1;
-        end
-        if (mem_cooldown != '0) begin
-          mem_cooldown <= mem_cooldown - 1'b1;
-        end
+      end else if (stash_cooldown != '0) begin
+        stash_cooldown <= stash_cooldown - 1'b1;
       end
     end
   end
@@ -367,7 +409,7 @@ module hle_insert_engine
   always_comb begin
     bubble_request = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      if ((starve[b] >= 3'(WRITE_WAIT)) & (mem_cooldown == '0)) begin
+      if (s1_valid & (queued[b] + (ENTRY_W + 1)'(staged[b]) > (ENTRY_W + 1)'(!s2_valid))) begin
         bubble_request = 1'b1;
       end
     end
