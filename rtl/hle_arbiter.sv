@@ -17,6 +17,8 @@ module hle_arbiter
   input  logic                    ingress_allow,
   input  logic                    kick_allow,
   input  logic                    flush,           // ingress passes behind a cancelled one are dropped
+  input  logic                    spare_one,       // a lock entry is sure to be free for a take now
+  input  logic                    spare_two,       // and for the pass at cycle 1 too
 
   // GRANTS
   output logic                    ing_take,
@@ -28,16 +30,28 @@ module hle_arbiter
   // STAGE 1
   output logic                    s1_valid,
   output logic                    s1_ingress,
+  output logic                    s1_new,          // insert or delete at cycle 1
   output pass_t                   s1_pass,
   output int unsigned             s1_time          // take cycle, for the latency check
 );
 
   logic  queue_ok;
+  logic  head_new;
+  logic  head_known;       // the head is the one of the previous cycle
+  logic  head_was_new;
+  logic  entry_ok;
   pass_t ingress_pass;
   pass_t kick_pass;
   int unsigned cycle;
 
   assign queue_ok = queue_valid & kick_allow;
+
+  // An insert or delete is taken only if a lock entry is sure to be free at its cycle 3.
+  // The opcode of the head is used one cycle after the head appears, registered, so that
+  // the FIFO's read data does not reach the take. A head seen for the first time waits
+  // for a spare entry whatever its opcode.
+  assign head_new = (ing_data[REQ_W-1 -: OP_W] == OP_INSERT) | (ing_data[REQ_W-1 -: OP_W] == OP_DELETE);
+  assign entry_ok = (s1_new ? spare_two : spare_one) | (head_known & !head_was_new);
 
   // Retry tasks are taken in every cycle they wait, so a second kick that bounces finds
   // the register empty.
@@ -45,7 +59,7 @@ module hle_arbiter
     retry_take = retry_valid;
     bubble_taken = !retry_valid & bubble_request;
     queue_pop = !retry_valid & !bubble_request & queue_ok;
-    ing_take = !retry_valid & !bubble_request & !queue_ok & ing_valid & ingress_allow & !flush;
+    ing_take = !retry_valid & !bubble_request & !queue_ok & ing_valid & ingress_allow & entry_ok & !flush;
     grant = retry_take | queue_pop | ing_take;
   end
 
@@ -82,10 +96,16 @@ module hle_arbiter
     if (rst) begin
       s1_valid <= 1'b0;
       s1_ingress <= 1'b0;
+      s1_new <= 1'b0;
+      head_known <= 1'b0;
+      head_was_new <= 1'b0;
       cycle <= 0;
     end else begin
+      head_known <= ing_valid & !ing_take & !flush;
+      head_was_new <= head_new;
       s1_valid <= grant;
       s1_ingress <= ing_take;
+      s1_new <= ing_take & head_new;
       cycle <= cycle + 1;
     end
   end

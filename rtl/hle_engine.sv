@@ -65,6 +65,9 @@ module hle_engine
   logic        grant;
   logic        s1_valid;
   logic        s1_ingress;
+  logic        s1_new;
+  logic        spare_one;
+  logic        spare_two;
   pass_t       s1_pass;
   int unsigned s1_time;
 
@@ -120,6 +123,7 @@ module hle_engine
   logic [LOCK_ENTRIES-1:0][STASH_SET_W-1:0] entry_set;
   logic [LOCK_ENTRIES-1:0] entry_busy;
   logic [LOCK_ENTRIES-1:0] entry_ready;
+  logic [LOCK_ENTRIES-1:0] free_soon;
   logic                    any_pending;
 
   // COMPARE
@@ -180,6 +184,37 @@ module hle_engine
   assign ingress_allow = (7'(egr_free) > in_flight) & !issue_stop & !init_busy & !link_rst & !discard_busy;
   assign kick_allow = !issue_stop & !init_busy;
 
+  // SPARE LOCK ENTRIES
+  // An entry comes free only by retiring, so the entries that are free within four
+  // cycles, less the inserts and deletes now at cycles 1 to 3, are free at cycle 3 of a
+  // pass taken in the next cycle, apart from the one that the arbiter takes in this
+  // cycle. Passes that are cancelled or flushed still count, which only costs a slot.
+  logic                s2_new;
+  logic                s3_new;
+  logic [ENTRY_W+1:0]  spare;                 // signed
+
+  always_comb begin
+    spare = '0;
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      spare += (ENTRY_W + 2)'(free_soon[e]);
+    end
+    spare = spare - (ENTRY_W + 2)'(s1_new) - (ENTRY_W + 2)'(s2_new) - (ENTRY_W + 2)'(s3_new);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_new <= 1'b0;
+      s3_new <= 1'b0;
+      spare_one <= 1'b0;
+      spare_two <= 1'b0;
+    end else begin
+      s2_new <= s1_new;
+      s3_new <= s2_new;
+      spare_one <= !spare[ENTRY_W+1] & (spare != '0);
+      spare_two <= !spare[ENTRY_W+1] & (spare > (ENTRY_W + 2)'(1));
+    end
+  end
+
   hle_arbiter u_arbiter (
     .clk            (clk),
     .rst            (rst),
@@ -193,6 +228,8 @@ module hle_engine
     .ingress_allow  (ingress_allow),
     .kick_allow     (kick_allow),
     .flush          (flush),
+    .spare_one      (spare_one),
+    .spare_two      (spare_two),
     .ing_take       (ing_take),
     .queue_pop      (queue_pop),
     .retry_take     (retry_take),
@@ -200,6 +237,7 @@ module hle_engine
     .grant          (grant),
     .s1_valid       (s1_valid),
     .s1_ingress     (s1_ingress),
+    .s1_new         (s1_new),
     .s1_pass        (s1_pass),
     .s1_time        (s1_time)
   );
@@ -318,6 +356,7 @@ module hle_engine
     .entry_set     (entry_set),
     .busy          (entry_busy),
     .entry_ready   (entry_ready),
+    .free_soon     (free_soon),
     .any_pending   (any_pending)
   );
 
