@@ -421,12 +421,34 @@ module hle_insert_engine
   assign write_busy = stash_valid | (write_valid != '0);
 
   // CHECKS
+  function automatic int bank_waits(input logic [LOCK_ENTRIES-1:0]      waiting,
+                                    input logic [LOCK_ENTRIES-1:0][1:0] channel,
+                                    input int                           bank);
+    int count;
+    count = 0;
+    for (int e = 0; e < LOCK_ENTRIES; e++) begin
+      if (waiting[e] & (channel[e][1] == 1'(bank))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(push & (queue_write - queue_read == 6'd32)))
         else $error("insert queue overflow");
       assert (!(bounce & retry_valid & !retry_take))
         else $error("retry register overwritten");
+      for (int b = 0; b < 2; b++) begin
+        assert (int'(queued[b]) == bank_waits(wait_mem, write_channel, b))
+          else $error("bank %0d counts %0d staged writes, %0d wait", b, queued[b],
+                      bank_waits(wait_mem, write_channel, b));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        assert (!held[c] | (picked_valid[c] & ((picked[c] & wait_mem) != '0)))
+          else $error("channel %0d holds the image of no waiting write", c);
+      end
     end
   end
 
