@@ -21,7 +21,8 @@ const
 
   DECIDED: 0;           -- pending write states
   STAGED: 1;
-  PICKED: 2;
+  FETCHED: 2;           -- image read from staging into its channel's data register
+  PICKED: 3;
 
 -- Keys 0 and 1 (V1, V2) hash to both buckets, key 2 (X1) only to a and key 3
 -- (X2) only to b. A key with one bucket stands for a key whose other buckets
@@ -758,43 +759,83 @@ begin
   endalias;
 end;
 
--- WRITE PICK: one a cycle for bank W, stash write first
+-- WRITE SEND: bank W reads staging once a cycle, for a stash write first, or to
+-- fetch a bucket write's image into its channel's data register. A fetched write
+-- is sent without the bank, and one bucket write a cycle is sent.
+function held_on(c: port_t): boolean;
+begin
+  return exists f: entry_t do
+    entries[f].busy & entries[f].pend.valid & entries[f].pend.state = FETCHED
+    & port_of(entries[f].pend.loc) = c endexists;
+end;
+
+procedure send_write(e: entry_t; c: port_t; delay: 0..2);
+begin
+  schedule[c].valid := true;
+  schedule[c].entry := e;
+  schedule[c].delay := delay;
+  entries[e].pend.state := PICKED;
+  entries[e].pend.timer := RETIRE_COUNT;
+  if !entries[e].chain then release(e); endif;
+end;
+
 procedure pick_write(ahead2: pass_t; ahead3l: pass_t; bank_written: boolean);
-var done: boolean;
+var bank_used: boolean;
+    sent: boolean;
+    held_before_send: array [port_t] of boolean;
     c: port_t;
 begin
-  if bank_written then return; endif;
-  done := false;
-  for stash_first: 0..1 do
-    for e: entry_t do
-      if !done & entries[e].busy then
-        if entries[e].pend.valid then
-          if entries[e].pend.state = STAGED then
-            c := port_of(entries[e].pend.loc);
-            if (stash_first = 0) = (c = STASH_PORT) & !schedule[c].valid then
-              if c = STASH_PORT then
-                if ahead3l.kind = IDLE | ahead3l.kind = BUBBLE then
-                  done := true;
-                  schedule[c].delay := 1;
-                endif;
-              else
-                if !will_read(ahead2, c) then
-                  done := true;
-                  schedule[c].delay := 2;
-                endif;
-              endif;
-              if done then
-                schedule[c].valid := true;
-                schedule[c].entry := e;
-                entries[e].pend.state := PICKED;
-                entries[e].pend.timer := RETIRE_COUNT;
-                if !entries[e].chain then release(e); endif;
-              endif;
+  bank_used := bank_written;
+  sent := false;
+  for d: port_t do held_before_send[d] := held_on(d); endfor;
+
+  -- stash write
+  for e: entry_t do
+    if !bank_used & entries[e].busy then
+      if entries[e].pend.valid then
+        if entries[e].pend.state = STAGED & port_of(entries[e].pend.loc) = STASH_PORT then
+          if !schedule[STASH_PORT].valid & (ahead3l.kind = IDLE | ahead3l.kind = BUBBLE) then
+            bank_used := true;
+            send_write(e, STASH_PORT, 1);
+          endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+
+  -- a fetched bucket write goes first
+  for e: entry_t do
+    if !sent & entries[e].busy then
+      if entries[e].pend.valid then
+        if entries[e].pend.state = FETCHED then
+          c := port_of(entries[e].pend.loc);
+          if !schedule[c].valid & !will_read(ahead2, c) then
+            sent := true;
+            send_write(e, c, 2);
+          endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+
+  -- a staged bucket write is fetched, and sent in the same cycle if it can be
+  for e: entry_t do
+    if !bank_used & entries[e].busy then
+      if entries[e].pend.valid then
+        if entries[e].pend.state = STAGED & port_of(entries[e].pend.loc) != STASH_PORT then
+          c := port_of(entries[e].pend.loc);
+          if !held_before_send[c] then
+            bank_used := true;
+            if !sent & !schedule[c].valid & !will_read(ahead2, c) then
+              sent := true;
+              send_write(e, c, 2);
+            else
+              entries[e].pend.state := FETCHED;
             endif;
           endif;
         endif;
       endif;
-    endfor;
+    endif;
   endfor;
 end;
 
@@ -894,6 +935,7 @@ var
   retry_task: entry_t;
   bank_written: boolean;
   bubble_wanted: boolean;
+  queued: tally_t;
 begin
   old := stage;
   cancel := false;
@@ -935,6 +977,21 @@ begin
   decide(p, old[LAST_STAGE], pick);
   old[CHECK_STAGE] := p;
 
+  -- bucket writes staged and not sent, the one staged in this cycle included
+  queued := 0;
+  for e: entry_t do
+    if entries[e].busy then
+      if entries[e].pend.valid then
+        if (entries[e].pend.state = STAGED | entries[e].pend.state = FETCHED)
+           & port_of(entries[e].pend.loc) != STASH_PORT then
+          queued := queued + 1;
+        endif;
+      endif;
+    endif;
+  endfor;
+  bubble_wanted := old[1].kind != IDLE & old[1].kind != BUBBLE
+                   & queued > ((old[2].kind = IDLE | old[2].kind = BUBBLE) ? 1 : 0);
+
   pick_write(old[2], old[3 + LATENCY], bank_written);
 
   -- shift, with the ingress passes behind a cancel flushed
@@ -971,10 +1028,12 @@ begin
     endif;
   endif;
 
-  -- a bubble for a staged write that found no free slot, one at a time
-  bubble_wanted := (exists e: entry_t do
-                      entries[e].busy & entries[e].pend.valid & entries[e].pend.state = STAGED endexists)
-                   & (forall s: stage_t do s > 3 + LATENCY | stage[s].kind != BUBBLE endforall);
+  -- a bubble for a staged stash write that found no free stash cycle, one at a time
+  bubble_wanted := bubble_wanted
+                   | ((exists e: entry_t do
+                         entries[e].busy & entries[e].pend.valid & entries[e].pend.state = STAGED
+                         & port_of(entries[e].pend.loc) = STASH_PORT endexists)
+                      & (forall s: stage_t do s > 3 + LATENCY | stage[s].kind != BUBBLE endforall));
   p := stage[1];
   arbitrate(p, retry_taken, retry_task, cancel, bubble_wanted);
   stage[1] := p;
