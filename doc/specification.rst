@@ -120,6 +120,16 @@ if an egress credit is free, no mode change or stash clear is running, no link
 reset is being discarded, and no cancel happens in that cycle. Kick passes and
 bubbles give no response and need no credit.
 
+An insert or delete is taken only if a lock entry is sure to be free at its
+cycle 3. Entries come free only by retiring, so the engine counts the entries
+that are free within four cycles (idle, or holding only a sent write whose
+retire counter is at 4 or below), less the inserts and deletes at cycles 1 to
+3, and registers whether one entry is spare for a take and one more for the
+pass at cycle 1. The head's opcode is used from a register one cycle after the
+head appears, so that the FIFO's read data does not reach the take, and a head
+seen for the first time waits for a spare entry whatever its opcode. The check
+at cycle 3 stays as it is.
+
 At cycle 3 a request commits, which moves the ingress FIFO's committed read
 pointer, or is cancelled. A cancel in cycle t raises a flush in cycle t + 1,
 registered to keep the cycle 3 decision off the path into the FIFO. The flush
@@ -203,17 +213,27 @@ Writes use the command slots of the channels that reads leave free:
 
 - In every cycle each channel picks one of the entries whose write waits for
   it, round robin, and registers the pick.
-- In the next cycle t each bank sends at most one of its two picks, into a
-  channel that the pass now at cycle 2 will not read. Searches, inserts and
-  deletes read all four channels, a kick all but the channel its key came
-  from, a bubble none. When both channels can send, the bank alternates, and
-  a channel that has just sent skips one cycle. Nothing is sent on a bank
-  whose staging is written in that cycle, and bank W gives way to a stash
-  write.
-- In cycle t the write reads staging and counts as sent, t + 1 loads the
-  command registers, and the write is on the port in t + 2.
-- A bank whose write has waited 4 cycles asks the arbiter for a bubble, a
-  pass slot with no pass, and asks no further bubble for 3 cycles.
+- A bank reads one pick's image from staging in a cycle in which the bank is
+  neither written nor read for a stash write (a fetch). The image loads into
+  that channel's write data register in the next cycle and stays there until
+  the write is sent. Meanwhile the pick stays, and the next pick passes over
+  it.
+- In a cycle t each bank sends at most one write, into a channel that the pass
+  now at cycle 2 will not read. Searches, inserts and deletes read all four
+  channels, a kick all but the channel its key came from, a bubble none. A
+  fetched write goes first and needs no staging read. Otherwise a pick is
+  fetched and sent in the same cycle. When both channels can send, the bank
+  alternates. A channel that has fetched and sent in one cycle skips the next,
+  since its registered pick is the write just sent.
+- In cycle t the write counts as sent, t + 1 loads the command registers, and
+  the write is on the port in t + 2.
+- Each bank counts its bucket writes that are staged and not sent, from the
+  cycle of the staging write at 7 + L on. A bubble taken then reaches cycle 2
+  at 9 + L, the first cycle in which the write can be sent. While the slot at
+  cycle 1 holds a pass, a bank whose count exceeds what the slot at cycle 2
+  sends now (one write if that slot is empty, else none) asks the arbiter for
+  a bubble, a pass slot with no pass. No bubble is asked right after an empty
+  slot.
 
 Since the controller keeps command order within a channel, a read sent after
 the write returns the written data.
@@ -222,13 +242,16 @@ A write without a chain hands back its reservation when it is sent in cycle t,
 two cycles before the port, and nothing reserves the bucket in between. No
 pass can read it in that window, since the send needs the channel free at
 t + 2 and the next commit reads at t + 3 or later. A change to the send, the
-command registers or the lookup timing must keep that margin.
+command registers or the lookup timing must keep that margin. A fetch does not
+count as a send. The image may wait in the data register for any number of
+cycles, and the reservation, the retire counter and the margin all count from
+the send.
 
 A stash write is staged at 7 + L in bank W at the entry's channel 0 word, which
 is free because an entry has one pending write. It is sent when bank W is not
-written and no pass is at 3 + L, reads bank W in that cycle and writes the
-stash in the next, which has no pass at 4 + L, since each stash way is
-single-port and read by every pass there. A stash write that has waited 3
+written and no pass is at 3 + L, reads bank W in that cycle, before any fetch,
+and writes the stash in the next, which has no pass at 4 + L, since each stash
+way is single-port and read by every pass there. A stash write that has waited 3
 cycles asks for a bubble, at most once every L + 5 cycles (the time a bubble
 takes to reach 4 + L).
 
@@ -869,15 +892,70 @@ Lock-table rate
 ~~~~~~~~~~~~~~~
 
 An insert without kicks holds its entry from cycle 3 until its write retires.
-The image is staged at 7 + L, the earliest send is 8 + L, the write is on the
-port two cycles later (10 + L), and it stays visible through 11 + 2L, so the
-entry is busy for 2L + 9 cycles. With every pass reading all four channels,
-the write waits 4 cycles and takes a bubble, which makes it 2L + 13. With 22
-entries and L = 16 that allows 22 / 45 inserts a cycle, 521 M/s in full (379
-M/s with the 16 entries of the plan), and each insert costs its own pass slot
-and a share of a bubble. Each kick adds about L + 8 cycles to the entry's life
-(4 more when it waits for a bubble) and one pass slot. The insert rate scales
-with ``LOCK_ENTRIES``, the search rate does not.
+The image is staged at 7 + L and picked at 8 + L, so the earliest send is
+9 + L. The write is then on the port at 11 + L and stays visible through
+12 + 2L, so a pass at cycle 3 in 13 + 2L can take the entry again, 2L + 10
+cycles after its own allocation. An insert is taken only when an entry is sure
+to be free at its cycle 3, so entries are not lost to cancels.
+
+With every pass reading all four channels each write needs an empty slot, and
+a bubble taken at 7 + L reaches cycle 2 at 9 + L. When inserts and bubbles
+alternate and L is even, the bank is written at 9 + L by the insert two slots
+behind, so the write is fetched at 10 + L and sent from its data register at
+11 + L. The entry then comes round every 2L + 12 cycles, 44 at L = 16. At odd
+L it is 2L + 10. Each kick adds a pass slot, an empty slot for its write and
+about L + 11 cycles (L + 13 at even L), since a kick task is taken two cycles
+after the previous write has been sent.
+
+An empty slot sends one write in each bank, so inserts whose writes all go to
+one bank take two slots each and reach at most 1/2 a cycle. Writes spread over
+both banks can share a bubble.
+
+Inserts and deletes also reserve their stash set from cycle 3 to 6 + L, and one
+that meets a reserved set is cancelled and replayed, with the requests behind
+it, until the set is released. With random keys at r inserts a cycle a new
+insert meets a reserved set with probability about r(L + 3) / 256, 3.3% at
+r = 0.45 and L = 16. The ingress then waits for the rest of that window and the
+replay, about 15 cycles, which costs about 0.5 cycles an insert at L = 16 and
+more at larger L. This, and not the lock entries, limits the rate above about
+16 entries.
+
+Measured in RTL simulation on an empty table at L = 16 in full, with a new
+random key at every link cycle, over 1,200 inserts after the first 300 (four
+seeds). All writes go to bank W, or half of them to bank E (keys whose channel
+0 and 1 buckets are full):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOCK_ENTRIES``
+     - E / (2L + 12)
+     - Bank W only
+     - Half to bank E
+   * - 8
+     - 0.182
+     - 0.181 to 0.184
+     - 0.185 to 0.188
+   * - 12
+     - 0.273
+     - 0.261 to 0.266
+     - 0.270 to 0.275
+   * - 16
+     - 0.364
+     - 0.324 to 0.331
+     - 0.344 to 0.354
+   * - 22
+     - 0.500
+     - 0.374 to 0.411
+     - 0.434 to 0.451
+   * - 24
+     - 0.545
+     - 0.395 to 0.418
+     - 0.448 to 0.473
+
+With 22 entries that is 400 to 438 M/s in full with writes in one bank. The
+insert rate scales with ``LOCK_ENTRIES`` up to about 16 entries, and the search
+rate does not depend on it.
 
 We set ``LOCK_ENTRIES`` to 22 after trial synthesis, which gave 42,236 cells
 at 16 entries, 47,634 at 20, 48,930 at 21, 50,240 at 22 and 52,790 at 24. 22
@@ -927,7 +1005,10 @@ The engine carries immediate assertions that are active in every simulation:
   one entry, an entry never gets a second pending write, and a kick only runs
   on an entry with a chain,
 - no read and write on one channel in one cycle, and no stash write in a cycle
-  with a stash read.
+  with a stash read,
+- each bank's count of staged bucket writes equals its entries whose write
+  waits, and a channel marked as holding a fetched image holds that of a
+  waiting write.
 
 Reference model
 ---------------
@@ -985,9 +1066,11 @@ arrival interleave freely, so it holds for any memory latency and any gap
 between steps. A message that a state does not expect is an error.
 
 The pipeline model (``model/hle_pipeline.m``) steps the engine cycle by cycle
-at L = 1 and L = 2 with the stages, lock entries, write pick, bubbles, retire
-counter, cancel and replay of this specification, and only its stalls and
-bypasses.
+at L = 1 and L = 2 with the stages, lock entries, write fetch and send,
+bubbles, retire counter, cancel and replay of this specification, and only its
+stalls and bypasses. Its two buckets are the two channels of bank W, so a
+staging write, a stash write and a fetch take the bank's one read or write a
+cycle, and a fetched write waits in its channel until a slot lets it go.
 
 Both check:
 
@@ -1010,8 +1093,11 @@ fail on the two-chain wait. The models leave out two slots a bucket, four
 channels, four ways, 256 sets and the kick limit of 32, more than two
 requests a run, latencies above 2 in the pipeline model, and the egress
 credits, link reset, mode change, resets, the error opcode, ages, the key
-buffer and the LFSR. Any resident of the buckets read may be the victim,
-which covers the RTL's choice.
+buffer, the LFSR, the round robin of the write pick, the skip of a channel
+that has just fetched and sent, and the arbiter's wait for a spare lock entry
+(the model takes every request and lets the cycle-3 check cancel it). Any
+resident of the buckets read may be the victim, which covers the RTL's
+choice.
 
 The message model checks liveness only from tables with both buckets full,
 since the verifier's liveness pass runs on one thread. A pipeline run with three requests from those
@@ -1024,7 +1110,12 @@ Results
 
 ``make model`` translates each model with rumur, compiles the verifier with
 ``-O2 -mcx16`` and runs it on 4 threads with a limit of 300 s a run. All six
-runs came out as expected in about 11 minutes.
+runs came out as expected in about 11 minutes. The pipeline runs below are of
+the model with the write fetch and the counted bubbles, repeated on 2 threads.
+The message model does not have these rules, and its rows are from the run on
+4 threads. On 2 threads its liveness run does not end within the limit. The
+pipeline model with three requests and no liveness pass, run once by hand on 2
+threads and beyond the limit, found no error in 34,875,143 states (1,224 s).
 
 .. list-table::
    :header-rows: 1
@@ -1036,18 +1127,18 @@ runs came out as expected in about 11 minutes.
      - Result
    * - pipeline
      - L = 1, all tables
-     - 1,096,013
-     - 121
+     - 1,075,340
+     - 151
      - no error
    * - pipeline_latency2
      - L = 2, all tables
-     - 1,350,579
-     - 183
+     - 1,316,645
+     - 201
      - no error
    * - pipeline_no_skip
      - L = 1, no skip of reserved buckets
-     - 1,095,799
-     - 124
+     - 1,074,266
+     - 159
      - liveness violated, as expected
    * - messages_safety
      - 3 passes, all tables, no liveness
@@ -1074,8 +1165,7 @@ again in the next cycle and bounces again. With the skip both chains end in
 the stash. These two inserts, on keys whose indices collide in the same way,
 are a bench case.
 
-Two changed rules were run once by hand to see that the properties catch
-them:
+Changed rules were run once by hand to see that the properties catch them:
 
 - A retire counter of L + 2 instead of L + 3 fails in the pipeline model
   with a stale search result. An update of V1 is followed six cycles later by
@@ -1090,3 +1180,10 @@ them:
   nothing there delays the kick of V1 past the pick. This is why an entry
   keeps its bucket until its chain's next pass decides, and a delete and an
   update of a key in the middle of a chain are a bench case.
+- A fetched write sent whatever the pass at cycle 2 reads, and a reservation
+  handed back at the fetch instead of the send, pass the pipeline model with
+  two requests, since the bubble asked at 7 + L follows every fetch with an
+  empty slot. With three requests and no liveness pass the first fails with
+  a bucket write that meets a read (21.0 million states, 665 s on 2 threads)
+  and the second with a write under a pass that holds the old data (23.3
+  million states, 760 s).

@@ -280,13 +280,24 @@ def key_buffer_latency_limit(spare_cycles=2):
     return KEY_BUFFER_ENTRIES - 5 - spare_cycles
 
 
-def insert_entry_cycles(latency, kicks=0, bubble_wait=4):
-    """Cycles a lock entry is busy for one insert: cycle 3 to the retire of its last write."""
-    return 2 * latency + 9 + bubble_wait + kicks * (latency + 8 + bubble_wait)
+def insert_entry_cycles(latency, kicks=0):
+    """Cycles from one allocation of a lock entry to the next, for an insert.
+
+    Every pass reads all four channels and inserts alternate with bubbles. The
+    write is sent at 9 + L, or at 11 + L when L is even, since the bank is then
+    written at 9 + L by the insert two slots behind. A kick task is taken two
+    cycles after the previous write has been sent.
+    """
+    send_wait = 2 if latency % 2 == 0 else 0
+    return 2 * latency + 10 + send_wait + kicks * (latency + 11 + send_wait)
 
 
 def insert_rate(latency, eclk_mhz, entries=LOCK_ENTRIES, kicks=0):
-    """Inserts per microsecond (M/s) that the lock entries allow."""
+    """Inserts per microsecond (M/s) that the lock entries allow.
+
+    Each insert also takes two pass slots when its write shares no bubble, and
+    stash set conflicts cost more, so this is an upper bound.
+    """
     return eclk_mhz * entries / insert_entry_cycles(latency, kicks)
 
 

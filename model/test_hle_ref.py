@@ -281,9 +281,10 @@ class RateTest(unittest.TestCase):
         self.assertLessEqual(ref.LAT_MAX, ref.key_buffer_latency_limit())
 
     def test_insert_rate(self):
-        self.assertEqual(ref.insert_entry_cycles(16), 45)
-        self.assertAlmostEqual(ref.insert_rate(16, 1066), 1066 * 22 / 45)
-        self.assertAlmostEqual(ref.insert_rate(16, 1066, entries=16), 1066 * 16 / 45)
+        self.assertEqual(ref.insert_entry_cycles(16), 44)
+        self.assertEqual(ref.insert_entry_cycles(17), 44)
+        self.assertAlmostEqual(ref.insert_rate(16, 1066), 1066 * 22 / 44)
+        self.assertAlmostEqual(ref.insert_rate(16, 1066, entries=16), 1066 * 16 / 44)
         self.assertLess(ref.insert_rate(16, 1066, kicks=2), ref.insert_rate(16, 1066))
         self.assertLess(ref.insert_rate(16, 1066, entries=8), ref.insert_rate(16, 1066, entries=24))
 
