@@ -185,31 +185,40 @@ module hle_engine
   assign kick_allow = !issue_stop & !init_busy;
 
   // SPARE LOCK ENTRIES
-  // An entry comes free only by retiring, so the entries that are free within four
-  // cycles, less the inserts and deletes now at cycles 1 to 3, are free at cycle 3 of a
-  // pass taken in the next cycle, apart from the one that the arbiter takes in this
-  // cycle. Passes that are cancelled or flushed still count, which only costs a slot.
-  logic                s2_new;
-  logic                s3_new;
-  logic [ENTRY_W+1:0]  spare;                 // signed
+  // An entry comes free only by retiring. The entries free within five cycles are
+  // registered, and in the next cycle counted less the inserts and deletes that can
+  // take an entry before the pass taken in the cycle after (those now at cycles 1 to 3,
+  // and the one that was at cycle 3). Passes that are cancelled or flushed still count,
+  // which only costs a slot. The pass that the arbiter takes meanwhile is left to
+  // spare_two.
+  logic [LOCK_ENTRIES-1:0] free_later;
+  logic                    s2_new;
+  logic                    s3_new;
+  logic                    s4_new;
+  logic [ENTRY_W+1:0]      spare;                 // signed
 
   always_comb begin
     spare = '0;
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
-      spare += (ENTRY_W + 2)'(free_soon[e]);
+      spare += (ENTRY_W + 2)'(free_later[e]);
     end
-    spare = spare - (ENTRY_W + 2)'(s1_new) - (ENTRY_W + 2)'(s2_new) - (ENTRY_W + 2)'(s3_new);
+    spare = spare - (ENTRY_W + 2)'(s1_new) - (ENTRY_W + 2)'(s2_new) - (ENTRY_W + 2)'(s3_new)
+          - (ENTRY_W + 2)'(s4_new);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      free_later <= '0;
       s2_new <= 1'b0;
       s3_new <= 1'b0;
+      s4_new <= 1'b0;
       spare_one <= 1'b0;
       spare_two <= 1'b0;
     end else begin
+      free_later <= free_soon;
       s2_new <= s1_new;
       s3_new <= s2_new;
+      s4_new <= s3_new;
       spare_one <= !spare[ENTRY_W+1] & (spare != '0);
       spare_two <= !spare[ENTRY_W+1] & (spare > (ENTRY_W + 2)'(1));
     end

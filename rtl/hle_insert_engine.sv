@@ -380,18 +380,31 @@ module hle_insert_engine
   // writes than an empty slot at cycle 2 sends now. No bubble follows an empty slot, since
   // a channel that fetches and sends in one cycle cannot send in the next.
   logic [1:0][ENTRY_W:0] queued;                 // bucket writes staged and not sent
+  logic [1:0][ENTRY_W:0] queued_next;
+  logic [1:0]            queued_one;             // at least one, registered with the count
+  logic [1:0]            queued_two;             // at least two
   logic [1:0]            staged;
 
   assign staged = stage_mem ? stage_bank : 2'b00;
 
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      queued_next[b] = queued[b] + (ENTRY_W + 1)'(staged[b]) - (ENTRY_W + 1)'(send[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queued <= '0;
+      queued_one <= '0;
+      queued_two <= '0;
       stash_wait <= '0;
       stash_cooldown <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        queued[b] <= queued[b] + (ENTRY_W + 1)'(staged[b]) - (ENTRY_W + 1)'(send[b]);
+        queued[b] <= queued_next[b];
+        queued_one[b] <= queued_next[b] != '0;
+        queued_two[b] <= queued_next[b] > (ENTRY_W + 1)'(1);
       end
       if ((wait_stash == '0) | stash_pick) begin
         stash_wait <= '0;
@@ -409,8 +422,14 @@ module hle_insert_engine
   always_comb begin
     bubble_request = 1'b0;
     for (int b = 0; b < 2; b++) begin
-      if (s1_valid & (queued[b] + (ENTRY_W + 1)'(staged[b]) > (ENTRY_W + 1)'(!s2_valid))) begin
-        bubble_request = 1'b1;
+      if (s2_valid) begin
+        if (s1_valid & (queued_one[b] | staged[b])) begin
+          bubble_request = 1'b1;
+        end
+      end else begin
+        if (s1_valid & (queued_two[b] | (queued_one[b] & staged[b]))) begin
+          bubble_request = 1'b1;
+        end
       end
     end
     if ((stash_wait == '1) & (stash_cooldown == '0)) begin

@@ -71,7 +71,7 @@ module hle_lock_table
   // STATUS
   output logic [LOCK_ENTRIES-1:0]          busy,
   output logic [LOCK_ENTRIES-1:0]          entry_ready,  // no write of the entry waits
-  output logic [LOCK_ENTRIES-1:0]          free_soon,    // free within four cycles unless allocated
+  output logic [LOCK_ENTRIES-1:0]          free_soon,    // free within five cycles unless allocated
   output logic                             any_pending
 );
 
@@ -158,12 +158,12 @@ module hle_lock_table
   assign busy = pass_active | chain | pending_visible | wait_mem | wait_stash;
   assign entry_ready = ~(wait_mem | wait_stash);
 
-  // FREE WITHIN FOUR CYCLES
-  // An entry is idle, or its only work is a sent write whose counter is at 4 or below.
+  // FREE WITHIN FIVE CYCLES
+  // An entry is idle, or its only work is a sent write whose counter is at 5 or below.
   always_comb begin
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
       free_soon[e] = !(pass_active[e] | chain[e] | wait_mem[e] | wait_stash[e])
-                     & (!pending_visible[e] | ((retire_count[e] != '0) & (retire_count[e] <= (LAT_W + 1)'(4))));
+                     & (!pending_visible[e] | ((retire_count[e] != '0) & (retire_count[e] <= (LAT_W + 1)'(5))));
     end
   end
   assign any_pending = |pending_visible;
