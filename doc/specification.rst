@@ -121,14 +121,16 @@ reset is being discarded, and no cancel happens in that cycle. Kick passes and
 bubbles give no response and need no credit.
 
 An insert or delete is taken only if a lock entry is sure to be free at its
-cycle 3. Entries come free only by retiring, so the engine counts the entries
-that are free within four cycles (idle, or holding only a sent write whose
-retire counter is at 4 or below), less the inserts and deletes at cycles 1 to
-3, and registers whether one entry is spare for a take and one more for the
-pass at cycle 1. The head's opcode is used from a register one cycle after the
-head appears, so that the FIFO's read data does not reach the take, and a head
-seen for the first time waits for a spare entry whatever its opcode. The check
-at cycle 3 stays as it is.
+cycle 3. Entries come free only by retiring, so the engine registers the
+entries that are free within five cycles (idle, or holding only a sent write
+whose retire counter is at 5 or below). In the next cycle it counts them less
+the inserts and deletes that can take an entry first (those at cycles 1 to 3
+and the one that was at cycle 3 a cycle before), and registers whether one
+entry is spare for a take and one more for the pass at cycle 1. The head's
+opcode is used from a register one cycle after the head appears, so that the
+FIFO's read data does not reach the take, and a head seen for the first time
+waits for a spare entry whatever its opcode. The check at cycle 3 stays as it
+is.
 
 At cycle 3 a request commits, which moves the ingress FIFO's committed read
 pointer, or is cancelled. A cancel in cycle t raises a flush in cycle t + 1,
@@ -903,7 +905,8 @@ a bubble taken at 7 + L reaches cycle 2 at 9 + L. When inserts and bubbles
 alternate and L is even, the bank is written at 9 + L by the insert two slots
 behind, so the write is fetched at 10 + L and sent from its data register at
 11 + L. The entry then comes round every 2L + 12 cycles, 44 at L = 16. At odd
-L it is 2L + 10. Each kick adds a pass slot, an empty slot for its write and
+L, or when the entries are the limit and leave slots empty, it comes nearer
+2L + 10. Each kick adds a pass slot, an empty slot for its write and
 about L + 11 cycles (L + 13 at even L), since a kick task is taken two cycles
 after the previous write has been sent.
 
@@ -929,41 +932,41 @@ seeds). All writes go to bank W, or half of them to bank E (keys whose channel
    :header-rows: 1
 
    * - ``LOCK_ENTRIES``
-     - E / (2L + 12)
+     - E / (2L + 12) to E / (2L + 10)
      - Bank W only
      - Half to bank E
    * - 8
-     - 0.182
-     - 0.181 to 0.184
-     - 0.185 to 0.188
+     - 0.182 to 0.190
+     - 0.183 to 0.185
+     - 0.186 to 0.188
    * - 12
-     - 0.273
+     - 0.273 to 0.286
      - 0.261 to 0.266
-     - 0.270 to 0.275
+     - 0.268 to 0.275
    * - 16
-     - 0.364
-     - 0.324 to 0.331
-     - 0.344 to 0.354
+     - 0.364 to 0.381
+     - 0.324 to 0.329
+     - 0.342 to 0.353
    * - 22
-     - 0.500
-     - 0.374 to 0.411
-     - 0.434 to 0.451
+     - 0.500 to 0.524
+     - 0.375 to 0.410
+     - 0.433 to 0.451
    * - 24
-     - 0.545
-     - 0.395 to 0.418
-     - 0.448 to 0.473
+     - 0.545 to 0.571
+     - 0.393 to 0.419
+     - 0.448 to 0.472
 
-With 22 entries that is 400 to 438 M/s in full with writes in one bank. The
+With 22 entries that is 400 to 437 M/s in full with writes in one bank. The
 insert rate scales with ``LOCK_ENTRIES`` up to about 16 entries, and the search
 rate does not depend on it.
 
 We set ``LOCK_ENTRIES`` to 22 after trial synthesis, which gave 42,236 cells
 at 16 entries, 47,634 at 20, 48,930 at 21, 50,240 at 22 and 52,790 at 24. 22
 comes nearest the estimate of 50,000 instances and is within the 8 to 24
-allowed. The current RTL gives 50,111 cells at 22 entries. Yosys merges the
-RTL's register copies (the key copies for fan-out, the duplicated port
-registers), and a synthesis that keeps them gives 53,324 cells and 16,010
-flops instead of 14,439. The entry count was chosen on the merged figure.
+allowed. That synthesis merged the RTL's register copies (the key copies for
+fan-out, the duplicated port registers), and the entry count was chosen on the
+merged figure. The flow's synthesis keeps them and gives 54,291 cells and
+16,046 flops at 22 entries with the current RTL.
 
 Pin counts
 ~~~~~~~~~~
