@@ -1116,9 +1116,10 @@ Results
 runs came out as expected in about 11 minutes. The pipeline runs below are of
 the model with the write fetch and the counted bubbles, repeated on 2 threads.
 The message model does not have these rules, and its rows are from the run on
-4 threads. On 2 threads its liveness run does not end within the limit. The
-pipeline model with three requests and no liveness pass, run once by hand on 2
-threads and beyond the limit, found no error in 34,875,143 states (1,224 s).
+4 threads. On 2 threads its liveness run takes 338 s, past the limit, and finds
+no error. The pipeline model with three requests and no liveness pass, run once
+by hand on 2 threads and beyond the limit, found no error in 34,875,143 states
+(1,224 s).
 
 .. list-table::
    :header-rows: 1
