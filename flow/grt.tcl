@@ -90,14 +90,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# INCREMENTAL REPAIR
-# Only the paths that the routed wires made fail are repaired here, with the
-# nets that the repair touched routed again.
+# SETUP REPAIR ON THE ROUTE
+# Only the paths that the routed wires made fail are repaired here. The block
+# is then routed again from the start, since the incremental route after this
+# repair stopped with GRT-0116 on a route whose full run had no overflow.
 if {[sta::worst_slack_cmd max] < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion_repair.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
