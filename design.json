@@ -100,7 +100,8 @@
    "+test=reset +seed=11",
    "+test=switch +seed=7",
    "+test=backpressure +seed=8",
-   "+test=csr +seed=9"
+   "+test=csr +seed=9",
+   "+test=insert_rate +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

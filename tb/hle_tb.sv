@@ -1510,6 +1510,33 @@ module hle_tb;
     return 1000.0 / slope;
   endfunction
 
+  // INSERT RATE COUNT
+  // A pass that commits reads on all four channels in one cycle, so a cycle with
+  // four read commands on the ports counts one pass. The window opens at the
+  // 300th such pass and closes at the 1,500th.
+  localparam int RATE_SKIP = 300;
+  localparam int RATE_PASSES = 1200;
+  bit rate_counting = 1'b0;
+  longint rate_cycle = 0;
+  longint rate_reads = 0;
+  longint rate_open_cycle = 0;
+  longint rate_close_cycle = 0;
+
+  always @(negedge mem_clock[0]) begin
+    if (rate_counting) begin
+      rate_cycle++;
+      if (mem_cmd_valid == 4'hF && mem_cmd_write == 4'h0) begin
+        rate_reads++;
+        if (rate_reads == RATE_SKIP) begin
+          rate_open_cycle = rate_cycle;
+        end
+        if (rate_reads == RATE_SKIP + RATE_PASSES) begin
+          rate_close_cycle = rate_cycle;
+        end
+      end
+    end
+  end
+
   // stored keys that lie in no bucket, so in the stash
   function automatic void stash_residents(ref logic [103:0] keys [$]);
     logic [255:0] bucket;
@@ -1931,6 +1958,51 @@ module hle_tb;
     probe(pool_key());
   endtask
 
+  // Inserts of new keys into an empty table, offered at every lclk edge. The
+  // bench cannot read LOCK_ENTRIES, so +lock_entries gives the count that the
+  // design was built with.
+  task automatic test_insert_rate();
+    bit offered [logic [103:0]];
+    logic [103:0] key;
+    int entries;
+    real rate;
+    real limit;
+    entries = 22;
+    void'($value$plusargs("lock_entries=%d", entries));
+    set_latency(1'b1, 16);
+    change_mode(1);
+    wait_quiet("insert rate start");
+
+    for (int i = 0; i < 2500; i++) begin
+      key = random_key();
+      while (offered.exists(key)) begin
+        key = random_key();
+      end
+      offered[key] = 1'b1;
+      send(OP_INSERT, key, random_result());
+    end
+    rate_cycle = 0;
+    rate_reads = 0;
+    rate_counting = 1'b1;
+    wait_idle("insert rate");
+    rate_counting = 1'b0;
+
+    limit = 0.9 * entries / (2.0 * active_lat + 13.0);
+    if (rate_close_cycle <= rate_open_cycle) begin
+      fail($sformatf("only %0d four-channel reads for 2500 inserts", rate_reads));
+    end else begin
+      rate = 1.0 * RATE_PASSES / (rate_close_cycle - rate_open_cycle);
+      $display("FIGURE insert_rate_per_cycle %0.3f", rate);
+      note($sformatf("%0d inserts in %0d eclk cycles, %0.1f M/s with %0d lock entries at L=%0d", RATE_PASSES,
+                     rate_close_cycle - rate_open_cycle, rate * 1000.0 / mclk_hi_period, entries, active_lat));
+      if (rate < limit) begin
+        fail($sformatf("insert rate %0.4f a cycle, 90%% of %0d / (2L + 13) at L=%0d is %0.4f", rate, entries,
+                       active_lat, limit));
+      end
+    end
+    probe(key);
+  endtask
+
   task automatic test_switch();
     int switches;
     fill_clique(5, 9);
@@ -2340,6 +2412,12 @@ module hle_tb;
     test_finished = 1'b1;
   end
 
+  initial begin
+    wait (test_number == 10);
+    test_insert_rate();
+    test_finished = 1'b1;
+  end
+
   // START
   initial begin : MAIN
     real period;
@@ -2402,6 +2480,7 @@ module hle_tb;
       "switch": test_number = 7;
       "csr": test_number = 8;
       "reset": test_number = 9;
+      "insert_rate": test_number = 10;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_number != 0) begin
