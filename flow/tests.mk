@@ -22,3 +22,13 @@ ECLK_SDF_DIR ?= build/eclk_sdf
 eclk-pulse-sdf:
 	ECLK_SDF_DB=$(ECLK_SDF_DB) ECLK_SDF_SPEF_DIR=$(ECLK_SDF_SPEF_DIR) ECLK_SDF_OUT=$(ECLK_SDF_DIR) \
 	  tests/run_eclk_pulse_sdf.sh
+
+# INSERT RATE AT OTHER LOCK-TABLE SIZES
+# Outside CI: one bench build for each entry count, about a minute each.
+RATE_ENTRIES ?= 8 22
+RATE_DIR ?= build/bench_rate
+
+.PHONY: bench-rate
+
+bench-rate:
+	RATE_ENTRIES="$(RATE_ENTRIES)" RATE_OUT=$(RATE_DIR) tests/run_bench_rate.sh
