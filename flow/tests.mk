@@ -32,3 +32,13 @@ RATE_DIR ?= build/bench_rate
 
 bench-rate:
 	RATE_ENTRIES="$(RATE_ENTRIES)" RATE_OUT=$(RATE_DIR) tests/run_bench_rate.sh
+
+# LINK RESET IN FULL-RATE TRAFFIC
+# The bench's link_reset test with the engine's view of lrst_n watched from
+# outside the bench. Outside CI, about a minute.
+LINK_RESET_DIR ?= build/link_reset
+
+.PHONY: link-reset
+
+link-reset:
+	LINK_RESET_OUT=$(LINK_RESET_DIR) tests/run_link_reset.sh

@@ -2003,6 +2003,68 @@ module hle_tb;
     probe(key);
   endtask
 
+  // Link resets under searches and inserts offered at every lclk edge in full
+  // mode. Each lrst_n fall comes inside an eclk cycle, which in full mode
+  // follows mclk_hi, at a phase that steps across the period.
+  task automatic test_link_reset();
+    localparam int RESETS = 8;
+    logic [103:0] key;
+    real phase;
+    real release_ns;
+    real ready_ns;
+    real bound_ns;
+    real cycles;
+    real worst_cycles;
+    set_latency(1'b1, 16);
+    change_mode(1);
+    for (int i = 0; i < 64; i++) begin
+      key = random_key();
+      key_pool.push_back(key);
+      send(OP_INSERT, key, random_result());
+    end
+    wait_quiet("link reset fill");
+
+    gap_percent = 0;
+    ready_percent = 100;
+    worst_cycles = 0.0;
+    bound_ns = (active_lat + 12) * mclk_hi_period;
+    for (int round = 0; round < RESETS; round++) begin
+      random_requests(400, 40, 5, 30);
+      wait_lclk(random_range(30, 120));
+      @(posedge mclk_hi);
+      phase = 0.05 + 0.9 * (round + random_range(0, 999) / 1000.0) / RESETS;
+      #(phase * mclk_hi_period);
+      if (outstanding.size() == 0) begin
+        fail("no request in flight at the link reset");
+      end
+      note($sformatf("link reset %0d at %0.2f of an eclk cycle, %0d requests without a response", round, phase,
+                     outstanding.size()));
+      link_reset(10.0);
+
+      // ready returns within the interface's L + 12 eclk cycles of the release
+      release_ns = $realtime;
+      while (lnk_req_ready !== 1'b1 && $realtime - release_ns <= bound_ns) begin
+        @(lnk_req_ready or negedge lclk);
+      end
+      ready_ns = $realtime;
+      cycles = (ready_ns - release_ns) / mclk_hi_period;
+      if (cycles > worst_cycles) begin
+        worst_cycles = cycles;
+      end
+      if (lnk_req_ready !== 1'b1) begin
+        fail($sformatf("lnk_req_ready still 0 %0.3f ns after the link reset's release, bound L + 12 = %0d eclk cycles",
+                       ready_ns - release_ns, active_lat + 12));
+      end
+      wait_idle("after a link reset in full-rate traffic");
+    end
+    $display("FIGURE link_reset_ready_cycles %0.1f", worst_cycles);
+    note($sformatf("%0d link resets, lnk_req_ready back at most %0.1f eclk cycles after the release", RESETS,
+                   worst_cycles));
+    random_requests(200, 40, 10, 10);
+    wait_idle("after link resets");
+    probe(pool_key());
+  endtask
+
   task automatic test_switch();
     int switches;
     fill_clique(5, 9);
@@ -2418,6 +2480,12 @@ module hle_tb;
     test_finished = 1'b1;
   end
 
+  initial begin
+    wait (test_number == 11);
+    test_link_reset();
+    test_finished = 1'b1;
+  end
+
   // START
   initial begin : MAIN
     real period;
@@ -2481,6 +2549,7 @@ module hle_tb;
       "csr": test_number = 8;
       "reset": test_number = 9;
       "insert_rate": test_number = 10;
+      "link_reset": test_number = 11;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_number != 0) begin

@@ -5,21 +5,9 @@ cd "$(dirname "$0")/.."
 out=${RATE_OUT:-build/bench_rate}
 entries_list=${RATE_ENTRIES:-8 22}
 jobs=${RATE_JOBS:-2}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-mkdir -p $out/cells
-
-# KIT CELL MODELS
-# The kit ships RVT models only, so the run-time copies take the LVT names that the RTL uses.
-libraries=""
-for group in SEQ SIMPLE INVBUF AO; do
-  for file in $cells/asap7sc7p5t_${group}_RVT_*.v; do
-    copy=$out/cells/$(basename $file | sed 's/RVT/LVT/')
-    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $file > $copy
-    libraries="$libraries -v $copy"
-  done
-done
-if [ ! -s $out/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v ]; then
-  echo "BENCH RATE FAIL: no kit cell models in $cells"
+source tests/kit_cells.sh
+if ! kit_cells $out/cells; then
+  echo "BENCH RATE FAIL: no kit cell models"
   exit 1
 fi
 
@@ -49,7 +37,7 @@ for entries in $entries_list; do
 
   # BUILD AND RUN
   verilator --binary --timing --assert -j $jobs -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module hle_tb -Mdir $folder/obj $libraries $files $bench > $folder/build.log 2>&1
+    --top-module hle_tb -Mdir $folder/obj $kit_libraries $files $bench > $folder/build.log 2>&1
   if [ ! -x $folder/obj/Vhle_tb ]; then
     echo "entries $entries: the bench does not build, see $folder/build.log"
     grep -m 5 "%Error" $folder/build.log
