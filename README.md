@@ -114,6 +114,8 @@ the worst path of each mode.
 | `make views-check` | The block timed through its Liberty models in a small top, against the flat block |
 | `make switch-netlist` | The switch test and eclk pulse check on the routed netlist (zero-delay) |
 | `make eclk-pulse-sdf` | The eclk pulse check on the routed clock cone with SDF delays at SS and FF (Icarus) |
+| `make bench-rate` | The bench's insert_rate run at 8 and 22 lock entries, each on an RTL copy with that default (Verilator, outside CI) |
+| `make link-reset` | Link resets in full-rate traffic, with the engine's view of `lrst_n` held to eclk edges (Verilator, outside CI) |
 | `make images` | The layout and eclk-tree pictures of the final database |
 | `make model` | The Murphi models of the lock-table protocol |
 
