@@ -22,3 +22,23 @@ ECLK_SDF_DIR ?= build/eclk_sdf
 eclk-pulse-sdf:
 	ECLK_SDF_DB=$(ECLK_SDF_DB) ECLK_SDF_SPEF_DIR=$(ECLK_SDF_SPEF_DIR) ECLK_SDF_OUT=$(ECLK_SDF_DIR) \
 	  tests/run_eclk_pulse_sdf.sh
+
+# INSERT RATE AT OTHER LOCK-TABLE SIZES
+# Outside CI: one bench build for each entry count, about a minute each.
+RATE_ENTRIES ?= 8 22
+RATE_DIR ?= build/bench_rate
+
+.PHONY: bench-rate
+
+bench-rate:
+	RATE_ENTRIES="$(RATE_ENTRIES)" RATE_OUT=$(RATE_DIR) tests/run_bench_rate.sh
+
+# LINK RESET IN FULL-RATE TRAFFIC
+# The bench's link_reset test with the engine's view of lrst_n watched from
+# outside the bench. Outside CI, about a minute.
+LINK_RESET_DIR ?= build/link_reset
+
+.PHONY: link-reset
+
+link-reset:
+	LINK_RESET_OUT=$(LINK_RESET_DIR) tests/run_link_reset.sh

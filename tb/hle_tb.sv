@@ -1510,6 +1510,33 @@ module hle_tb;
     return 1000.0 / slope;
   endfunction
 
+  // INSERT RATE COUNT
+  // A pass that commits reads on all four channels in one cycle, so a cycle with
+  // four read commands on the ports counts one pass. The window opens at the
+  // 300th such pass and closes at the 1,500th.
+  localparam int RATE_SKIP = 300;
+  localparam int RATE_PASSES = 1200;
+  bit rate_counting = 1'b0;
+  longint rate_cycle = 0;
+  longint rate_reads = 0;
+  longint rate_open_cycle = 0;
+  longint rate_close_cycle = 0;
+
+  always @(negedge mem_clock[0]) begin
+    if (rate_counting) begin
+      rate_cycle++;
+      if (mem_cmd_valid == 4'hF && mem_cmd_write == 4'h0) begin
+        rate_reads++;
+        if (rate_reads == RATE_SKIP) begin
+          rate_open_cycle = rate_cycle;
+        end
+        if (rate_reads == RATE_SKIP + RATE_PASSES) begin
+          rate_close_cycle = rate_cycle;
+        end
+      end
+    end
+  end
+
   // stored keys that lie in no bucket, so in the stash
   function automatic void stash_residents(ref logic [103:0] keys [$]);
     logic [255:0] bucket;
@@ -1931,6 +1958,113 @@ module hle_tb;
     probe(pool_key());
   endtask
 
+  // Inserts of new keys into an empty table, offered at every lclk edge. The
+  // bench cannot read LOCK_ENTRIES, so +lock_entries gives the count that the
+  // design was built with.
+  task automatic test_insert_rate();
+    bit offered [logic [103:0]];
+    logic [103:0] key;
+    int entries;
+    real rate;
+    real limit;
+    entries = 22;
+    void'($value$plusargs("lock_entries=%d", entries));
+    set_latency(1'b1, 16);
+    change_mode(1);
+    wait_quiet("insert rate start");
+
+    for (int i = 0; i < 2500; i++) begin
+      key = random_key();
+      while (offered.exists(key)) begin
+        key = random_key();
+      end
+      offered[key] = 1'b1;
+      send(OP_INSERT, key, random_result());
+    end
+    rate_cycle = 0;
+    rate_reads = 0;
+    rate_counting = 1'b1;
+    wait_idle("insert rate");
+    rate_counting = 1'b0;
+
+    limit = 0.9 * entries / (2.0 * active_lat + 13.0);
+    if (rate_close_cycle <= rate_open_cycle) begin
+      fail($sformatf("only %0d four-channel reads for 2500 inserts", rate_reads));
+    end else begin
+      rate = 1.0 * RATE_PASSES / (rate_close_cycle - rate_open_cycle);
+      $display("FIGURE insert_rate_per_cycle %0.3f", rate);
+      note($sformatf("%0d inserts in %0d eclk cycles, %0.1f M/s with %0d lock entries at L=%0d", RATE_PASSES,
+                     rate_close_cycle - rate_open_cycle, rate * 1000.0 / mclk_hi_period, entries, active_lat));
+      if (rate < limit) begin
+        fail($sformatf("insert rate %0.4f a cycle, 90%% of %0d / (2L + 13) at L=%0d is %0.4f", rate, entries,
+                       active_lat, limit));
+      end
+    end
+    probe(key);
+  endtask
+
+  // Link resets under searches and inserts offered at every lclk edge in full
+  // mode. Each lrst_n fall comes inside an eclk cycle, which in full mode
+  // follows mclk_hi, at a phase that steps across the period.
+  task automatic test_link_reset();
+    localparam int RESETS = 8;
+    logic [103:0] key;
+    real phase;
+    real release_ns;
+    real ready_ns;
+    real bound_ns;
+    real cycles;
+    real worst_cycles;
+    set_latency(1'b1, 16);
+    change_mode(1);
+    for (int i = 0; i < 64; i++) begin
+      key = random_key();
+      key_pool.push_back(key);
+      send(OP_INSERT, key, random_result());
+    end
+    wait_quiet("link reset fill");
+
+    gap_percent = 0;
+    ready_percent = 100;
+    worst_cycles = 0.0;
+    bound_ns = (active_lat + 12) * mclk_hi_period;
+    for (int round = 0; round < RESETS; round++) begin
+      random_requests(400, 40, 5, 30);
+      wait_lclk(random_range(30, 120));
+      @(posedge mclk_hi);
+      phase = 0.05 + 0.9 * (round + random_range(0, 999) / 1000.0) / RESETS;
+      #(phase * mclk_hi_period);
+      if (outstanding.size() == 0) begin
+        fail("no request in flight at the link reset");
+      end
+      note($sformatf("link reset %0d at %0.2f of an eclk cycle, %0d requests without a response", round, phase,
+                     outstanding.size()));
+      link_reset(10.0);
+
+      // ready returns within the interface's L + 12 eclk cycles of the release
+      release_ns = $realtime;
+      while (lnk_req_ready !== 1'b1 && $realtime - release_ns <= bound_ns) begin
+        @(lnk_req_ready or negedge lclk);
+      end
+      ready_ns = $realtime;
+      cycles = (ready_ns - release_ns) / mclk_hi_period;
+      if (cycles > worst_cycles) begin
+        worst_cycles = cycles;
+      end
+      if (lnk_req_ready !== 1'b1) begin
+        fail($sformatf("lnk_req_ready still 0 %0.3f ns after the link reset's release, bound L + 12 = %0d eclk cycles",
+                       ready_ns - release_ns, active_lat + 12));
+      end
+      wait_idle("after a link reset in full-rate traffic");
+    end
+    $display("FIGURE link_reset_ready_cycles %0.1f", worst_cycles);
+    note($sformatf("%0d link resets, lnk_req_ready back at most %0.1f eclk cycles after the release", RESETS,
+                   worst_cycles));
+    random_requests(200, 40, 10, 10);
+    wait_idle("after link resets");
+    probe(pool_key());
+  endtask
+
   task automatic test_switch();
     int switches;
     fill_clique(5, 9);
@@ -2340,6 +2474,18 @@ module hle_tb;
     test_finished = 1'b1;
   end
 
+  initial begin
+    wait (test_number == 10);
+    test_insert_rate();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (test_number == 11);
+    test_link_reset();
+    test_finished = 1'b1;
+  end
+
   // START
   initial begin : MAIN
     real period;
@@ -2402,6 +2548,8 @@ module hle_tb;
       "switch": test_number = 7;
       "csr": test_number = 8;
       "reset": test_number = 9;
+      "insert_rate": test_number = 10;
+      "link_reset": test_number = 11;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_number != 0) begin
