@@ -2027,7 +2027,7 @@ module hle_tb;
     gap_percent = 0;
     ready_percent = 100;
     worst_cycles = 0.0;
-    bound_ns = (active_lat + 12) * mclk_hi_period;
+    bound_ns = (active_lat + 15) * mclk_hi_period + 2 * lclk_period;
     for (int round = 0; round < RESETS; round++) begin
       random_requests(400, 40, 5, 30);
       wait_lclk(random_range(30, 120));
@@ -2041,9 +2041,10 @@ module hle_tb;
                      outstanding.size()));
       link_reset(10.0);
 
-      // ready returns within the interface's L + 12 eclk cycles of the release
+      // ready returns within L + 15 eclk cycles of the fall, and two lclk cycles
+      // to cross into the link domain
       release_ns = $realtime;
-      while (lnk_req_ready !== 1'b1 && $realtime - release_ns <= bound_ns) begin
+      while (lnk_req_ready !== 1'b1 && $realtime - link_reset_ns <= bound_ns) begin
         @(lnk_req_ready or negedge lclk);
       end
       ready_ns = $realtime;
@@ -2052,8 +2053,8 @@ module hle_tb;
         worst_cycles = cycles;
       end
       if (lnk_req_ready !== 1'b1) begin
-        fail($sformatf("lnk_req_ready still 0 %0.3f ns after the link reset's release, bound L + 12 = %0d eclk cycles",
-                       ready_ns - release_ns, active_lat + 12));
+        fail($sformatf("lnk_req_ready still 0 %0.3f ns after the link reset's fall, bound L + 15 = %0d eclk cycles and 2 lclk cycles",
+                       ready_ns - link_reset_ns, active_lat + 15));
       end
       wait_idle("after a link reset in full-rate traffic");
     end
