@@ -166,7 +166,8 @@ edge of its clock, except ``lnk_rsp_ready`` (see Link response).
      - out
      - 256
      - eclk
-     - Bucket image for a write.
+     - Bucket image for a write. Defined only in a cycle with
+       ``memN_cmd_valid`` and ``memN_cmd_write`` at 1.
    * - ``memN_rdata``
      - in
      - 256
