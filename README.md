@@ -20,48 +20,52 @@ runs/clock_tree_f5.png.
 
 ## Status
 
-**Release 1.0** (doc/release_1.0.rst) is layout F5 of run S5, signed off:
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder
-gave `SIGNOFF PASS hle: 28 passed`, every own check passed, and
-`signoff run --release` passed at commit 038edec. Its checkout moved once
-during detailed routing, to a commit that changes no stage input
-(runs/closure_s5.rst). runs/signoff.csv was that run's record until run S9. A second
-`make signoff` of the same flow from an empty folder (run S6) gave
-databases equal to S5's byte for byte from the floorplan to the second ECO
-round, and was stopped in the shift round to free memory.
+**The RTL of this commit is not laid out, and so not signed off.** Two
+faults of the RTL were mended after layout F9, each in its own commits:
 
-**Layout F7** (run S7, runs/closure_s7.rst) merged the eclk selector's
-sources with a NOR3 and an inverter (design review C1), stitched the scan
-chains again by clock leaf after the tree, and added a slew stage after the
-ECO rounds. Its sign-off gave `SIGNOFF FAIL hle: 27 passed; failed: clocks`:
-nine register clock pins of one leaf net read 117.7 ps of slew at TT
-against 60 ps. **Layout F8** (run S8, runs/closure_s8.rst) fixed that in
-the tree stage, which now buffers early registers in groups of nearby
-registers. S8 stopped in its ECO rounds, and three fixes to the ECO stage
-followed: it judges every route, keeps each extraction apart and routes a
-failed round whole in a new session.
+- The eclk and lclk reset synchronizers now sample their pins, so each
+  reset asserts at a clock edge. Before, a link reset rose anywhere in the
+  cycle and reached engine logic that it does not clear (the take, the
+  cycle 3 commit, the credit count), which could leave `lnk_req_ready` at 0
+  for good (runs/reset_assertion.rst). The crossing check with the reset
+  entries narrowed to the synchronizer stages fails on the old RTL and
+  passes on the new one, and `make link-reset` holds the engine's view of
+  the link reset to eclk edges.
+- The write scheduler fetches a write's image ahead into its channel's data
+  register, asks for bubbles from the staging write on, and the arbiter
+  takes an insert or delete only when a lock entry is sure to be free. The
+  insert rate at L = 16 on an empty table with every write on channel 0
+  rose from 0.167 to about 0.40 a cycle at 22 entries, and 0.18 at 8
+  (design review rows A1 and W1 to W7).
 
-**Layout F9** (run S9, runs/closure_s9.rst) is what the current commit
-builds, and it is **signed off**. Two more fixes came in: a second ECO round
-that began with setup met goes on when its setup repair stops on RSZ-0074,
-and the slew stage stops only on a pin still over the limit. `make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`, started in a fresh clone of commit
-62eaa8f with an empty build folder, gave `SIGNOFF PASS hle: 28 passed`,
-and every own check passed (`check-own: PASS`). Its checkout moved once,
-during the first ECO round, to commit bbd30cf, which changes only the slew
-stage's script. That was before the slew stage ran, so every stage ran with
-the inputs of bbd30cf. A run of one commit from start to end is still to be
-made.
-runs/signoff.csv is S9's record. The same stages on S8's build folder, ahead
-of S9, gave the same final layout (the DEF byte for byte), and the
-pictures, the views and `make eclk-pulse-sdf` (0.461 ns at SS) come from
-that copy.
+Run D1 (runs/closure_s10.rst) took a first version of the mended RTL
+through the flow at 12 threads to the first ECO round. Its global route
+stage now routes the block again after its setup repair, since the
+incremental route stopped with GRT-0116, and the worst paths that D1 found
+in the new logic were shortened in the RTL. The machine is now about 1.5
+times slower per stage than the one that made S9: run S10, a clean
+`make signoff` of commit 7f774ac at 8 threads, was stopped in detailed
+routing, with a projected 10 hours in all. The next clean run is planned at
+12 threads.
 
-`signoff/pending` is empty. The Liberty models carry the OCV derate in their
-input constraints, and `make views-check` passes on F9's views.
+**Layout F9** (run S9, runs/closure_s9.rst) is the last signed-off layout,
+of the RTL before the two mends. `make signoff THREADS=8
+SIGNOFF_FLAGS=--record`, started in a fresh clone of commit 62eaa8f with an
+empty build folder, gave `SIGNOFF PASS hle: 28 passed`, and every own check
+passed (`check-own: PASS`). Its checkout moved once, during the first ECO
+round, to commit bbd30cf, which changes only the slew stage's script, before
+that stage ran. runs/signoff.csv is S9's record.
 
-The table gives F5 (release 1.0) and F9, each from its run's sign-off and
-own checks on its final database.
+**Release 1.0** (doc/release_1.0.rst) is layout F5 of run S5, signed off
+at commit 038edec, with `signoff run --release` passed
+(runs/closure_s5.rst). Layouts F7 and F8 (runs/closure_s7.rst,
+runs/closure_s8.rst) led to the tree-stage and ECO-stage fixes that F9
+carries.
+
+`signoff/pending` lists what CI's groups do not pass on this commit.
+
+The table gives F5 (release 1.0) and F9, both of the RTL before the mends,
+each from its run's sign-off and own checks on its final database.
 
 | Target | Limit | F5, run S5 (signed off) | F9, run S9 (signed off) |
 |---|---|---|---|
