@@ -19,6 +19,7 @@ module hle_dispatch
   output logic                             s2_ingress,
   output logic [CHANNELS-1:0][INDEX_W-1:0] s2_index,
   output logic [STASH_SET_W-1:0]           s2_set,
+  output logic [CHANNELS-1:0]              s1_reads,  // channels the pass now at cycle 1 may read at cycle 2
   output logic [CHANNELS-1:0]              s2_reads,  // channels the pass may read, for the write scheduler
 
   // STAGE 3
@@ -85,14 +86,23 @@ module hle_dispatch
   end
 
   // A kick never reads the channel its victim came from, and an error reads nothing.
+  // The reads at cycle 2 are registered from the pass at cycle 1, for the write scheduler.
   always_comb begin
-    s2_reads = '0;
-    if (s2_valid) begin
-      case (s2_pass.kind)
-        KIND_SEARCH, KIND_INSERT, KIND_DELETE: s2_reads = '1;
-        KIND_KICK: s2_reads = ~(CHANNELS'(1) << s2_pass.source);
-        default: s2_reads = '0;
+    s1_reads = '0;
+    if (s1_valid & !(flush & s1_ingress)) begin
+      case (s1_pass.kind)
+        KIND_SEARCH, KIND_INSERT, KIND_DELETE: s1_reads = '1;
+        KIND_KICK: s1_reads = ~(CHANNELS'(1) << s1_pass.source);
+        default: s1_reads = '0;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_reads <= '0;
+    end else begin
+      s2_reads <= s1_reads;
     end
   end
 

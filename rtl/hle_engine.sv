@@ -76,6 +76,7 @@ module hle_engine
   logic                             s2_ingress;
   logic [CHANNELS-1:0][INDEX_W-1:0] s2_index;
   logic [STASH_SET_W-1:0]           s2_set;
+  logic [CHANNELS-1:0]              s1_reads;
   logic [CHANNELS-1:0]              s2_reads;
   logic                             s3_valid;
   logic                             s3_ingress;
@@ -264,6 +265,7 @@ module hle_engine
     .s2_ingress    (s2_ingress),
     .s2_index      (s2_index),
     .s2_set        (s2_set),
+    .s1_reads      (s1_reads),
     .s2_reads      (s2_reads),
     .s3_valid      (s3_valid),
     .s3_ingress    (s3_ingress),
@@ -525,6 +527,7 @@ module hle_engine
     .entry_set         (entry_set),
     .mem_sent         (mem_sent),
     .stash_sent       (stash_sent),
+    .s1_reads          (s1_reads),
     .s2_reads          (s2_reads),
     .write_valid       (write_valid),
     .write_channel_out (write_channel),

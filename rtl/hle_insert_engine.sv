@@ -43,6 +43,7 @@ module hle_insert_engine
   output logic [LOCK_ENTRIES-1:0]          stash_sent,
 
   // MEMORY WRITES, ONE A BANK
+  input  logic [CHANNELS-1:0]              s1_reads,       // channels the pass now at cycle 1 may read at cycle 2
   input  logic [CHANNELS-1:0]              s2_reads,       // channels the pass at cycle 2 may read
   output logic [1:0]                       write_valid,
   output logic [1:0]                       write_channel_out,
@@ -162,6 +163,9 @@ module hle_insert_engine
   // pick is fetched and sent in the same cycle. The pick of a channel stays while its
   // write is fetched, and the next pick passes over it. A channel that has fetched and
   // sent in one cycle waits one cycle, since its registered pick is the write just sent.
+  // A free bank fetches whenever one of its picks is fresh. With two fresh picks it
+  // fetches from the channel that the pass at cycle 2 leaves free, if only one is, and
+  // otherwise from the preferred channel.
   logic [CHANNELS-1:0][LOCK_ENTRIES-1:0] above;
   logic [CHANNELS-1:0][LOCK_ENTRIES-1:0] pick;
   logic [CHANNELS-1:0]                   pick_valid;
@@ -179,9 +183,12 @@ module hle_insert_engine
   logic [CHANNELS-1:0]                   keep_pick;
   logic [CHANNELS-1:0]                   sent;
   logic [CHANNELS-1:0]                   fetched;
+  logic [CHANNELS-1:0]                   fresh_next;
   logic [1:0]                            prefer_odd;     // the bank's odd channel goes first
+  logic [1:0]                            prefer_next;
   logic [1:0]                            odd;            // channel of the send
-  logic [1:0]                            fetch_odd;      // channel of the fetch
+  logic [1:0]                            fetch_odd;      // channel of the fetch, registered
+  logic [1:0]                            fetch_odd_next;
   logic [1:0]                            bank_busy;
   logic [1:0]                            bank_free;
   logic [1:0]                            send;
@@ -264,13 +271,7 @@ module hle_insert_engine
       send[b] = held_ready[2*b] | held_ready[2*b+1] | fresh_ready[2*b] | fresh_ready[2*b+1];
 
       // a fetch and send in one cycle, or a fetch of a pick that waits for its channel
-      if (send[b] & !held[2*b+odd[b]]) begin
-        fetch[b] = 1'b1;
-        fetch_odd[b] = odd[b];
-      end else begin
-        fetch_odd[b] = fresh[2*b+1] & (!fresh[2*b] | prefer_odd[b]);
-        fetch[b] = bank_free[b] & (fetch_odd[b] ? fresh[2*b+1] : fresh[2*b]);
-      end
+      fetch[b] = bank_free[b] & (fresh[2*b] | fresh[2*b+1]);
       for (int i = 0; i < 2; i++) begin
         sent[2*b+i] = send[b] & (odd[b] == 1'(i));
         fetched[2*b+i] = fetch[b] & (fetch_odd[b] == 1'(i));
@@ -283,6 +284,23 @@ module hle_insert_engine
     write_pick = (send != '0) | (fetch != '0);
   end
 
+  // FETCH CHANNEL
+  // The channel of the next fetch is registered from the state of the next cycle, so that
+  // the staging address is a choice between two pick registers.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      fresh_next[c] = pick_valid[c] & !keep_pick[c] & !(sent[c] & fetched[c]);
+    end
+    for (int b = 0; b < 2; b++) begin
+      prefer_next[b] = send[b] ? !odd[b] : prefer_odd[b];
+      if (s1_reads[2*b] != s1_reads[2*b+1]) begin
+        fetch_odd_next[b] = fresh_next[2*b+1] & (!fresh_next[2*b] | s1_reads[2*b]);
+      end else begin
+        fetch_odd_next[b] = fresh_next[2*b+1] & (!fresh_next[2*b] | prefer_next[b]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       above <= '0;
@@ -290,15 +308,17 @@ module hle_insert_engine
       sent_last <= '0;
       data_load <= '0;
       prefer_odd <= '0;
+      fetch_odd <= '0;
       write_valid <= '0;
     end else begin
       write_valid <= send;
       held <= keep_pick;
       sent_last <= sent & fetched;
       data_load <= fetched;
+      prefer_odd <= prefer_next;
+      fetch_odd <= fetch_odd_next;
       for (int b = 0; b < 2; b++) begin
         if (send[b]) begin
-          prefer_odd[b] <= !odd[b];
           above[2*b+odd[b]] <= LOCK_ENTRIES'(bits_above(32'(picked[2*b+odd[b]])));
         end
       end
@@ -477,6 +497,10 @@ module hle_insert_engine
       for (int c = 0; c < CHANNELS; c++) begin
         assert (!held[c] | (picked_valid[c] & ((picked[c] & wait_mem) != '0)))
           else $error("channel %0d holds the image of no waiting write", c);
+        assert (!fetched[c] | fresh[c])
+          else $error("channel %0d fetches with no fresh pick", c);
+        assert (!sent[c] | held[c] | fetched[c])
+          else $error("channel %0d sends a write whose image is not read", c);
       end
     end
   end
