@@ -55,7 +55,11 @@ module hle_ingress_fifo
   logic [PTR_W-1:0]           commit_next;
   logic [PTR_W-1:0]           commit_gray;
   logic [PTR_W-1:0]           speculative_pointer;
+  logic [PTR_W-1:0]           speculative_after;    // speculative_pointer + 1
   logic [PTR_W-1:0]           speculative_next;
+  logic                       written_at_commit;
+  logic                       written_at_head;
+  logic                       written_after_head;
   logic                       head_valid;
   logic                       take;
   logic                       entry_written;
@@ -143,9 +147,25 @@ module hle_ingress_fifo
 
   assign commit_next = commit_pointer + PTR_W'(ing_commit);
 
-  assign speculative_next = ing_rewind ? commit_next : speculative_pointer + PTR_W'(take);
+  // A rewind comes from a flush, which cancels the ingress pass at cycle 3, so it never
+  // comes with a commit and reads again at the commit pointer. The take then only selects
+  // between registered pointers and their compares with the write pointer.
+  assign written_at_commit = commit_pointer != write_engine;
+  assign written_at_head = speculative_pointer != write_engine;
+  assign written_after_head = speculative_after != write_engine;
 
-  assign entry_written = speculative_next != write_engine;
+  always_comb begin
+    if (ing_rewind) begin
+      speculative_next = commit_pointer;
+      entry_written = written_at_commit;
+    end else if (take) begin
+      speculative_next = speculative_after;
+      entry_written = written_after_head;
+    end else begin
+      speculative_next = speculative_pointer;
+      entry_written = written_at_head;
+    end
+  end
 
   // The head is read again after a take, a rewind or while it is empty, and held
   // otherwise, so an idle FIFO does not read its macros.
@@ -156,11 +176,13 @@ module hle_ingress_fifo
       commit_pointer <= '0;
       commit_gray <= '0;
       speculative_pointer <= '0;
+      speculative_after <= PTR_W'(1);
       head_valid <= 1'b0;
     end else begin
       commit_pointer <= commit_next;
       commit_gray <= to_gray(commit_next);
       speculative_pointer <= speculative_next;
+      speculative_after <= speculative_next + 1'b1;
       head_valid <= entry_written;
     end
   end
@@ -168,5 +190,23 @@ module hle_ingress_fifo
   assign ing_valid = head_valid;
 
   assign ing_data = read_data[REQ_W-1:0];
+
+  // CHECKS
+  // Checks run once a reset has acted, since a reset reaches the registers two
+  // edges after its pin and a run may start from any state.
+  logic checking = 1'b0;
+
+  always_ff @(posedge eclk) begin
+    if (eclk_rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge eclk) begin
+    if (checking & !eclk_rst) begin
+      assert (!(ing_commit & ing_rewind))
+        else $error("ingress commit in a rewind cycle");
+    end
+  end
 
 endmodule

@@ -75,7 +75,10 @@ module hle_insert_engine
   logic [LOCK_ENTRIES-1:0] stash_grant;
   logic [ENTRY_W-1:0]      stash_entry;
   logic [1:0]              stash_wait;
+  logic [1:0]              stash_wait_next;
   logic [LAT_W:0]          stash_cooldown;
+  logic [LAT_W:0]          stash_cooldown_next;
+  logic                    stash_due;      // a stash write asks for a bubble, registered
 
   // INSERT QUEUE
   logic [5:0]                 queue_write;
@@ -411,6 +414,18 @@ module hle_insert_engine
     for (int b = 0; b < 2; b++) begin
       queued_next[b] = queued[b] + (ENTRY_W + 1)'(staged[b]) - (ENTRY_W + 1)'(send[b]);
     end
+    stash_wait_next = stash_wait;
+    if ((wait_stash == '0) | stash_pick) begin
+      stash_wait_next = '0;
+    end else if (stash_wait != '1) begin
+      stash_wait_next = stash_wait + 1'b1;
+    end
+    stash_cooldown_next = stash_cooldown;
+    if (bubble_taken) begin
+      stash_cooldown_next = (LAT_W + 1)'(active_lat) + (LAT_W + 1)'(5);
+    end else if (stash_cooldown != '0) begin
+      stash_cooldown_next = stash_cooldown - 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -420,22 +435,16 @@ module hle_insert_engine
       queued_two <= '0;
       stash_wait <= '0;
       stash_cooldown <= '0;
+      stash_due <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         queued[b] <= queued_next[b];
         queued_one[b] <= queued_next[b] != '0;
         queued_two[b] <= queued_next[b] > (ENTRY_W + 1)'(1);
       end
-      if ((wait_stash == '0) | stash_pick) begin
-        stash_wait <= '0;
-      end else if (stash_wait != '1) begin
-        stash_wait <= stash_wait + 1'b1;
-      end
-      if (bubble_taken) begin
-        stash_cooldown <= (LAT_W + 1)'(active_lat) + (LAT_W + 1)'(5);
-      end else if (stash_cooldown != '0) begin
-        stash_cooldown <= stash_cooldown - 1'b1;
-      end
+      stash_wait <= stash_wait_next;
+      stash_cooldown <= stash_cooldown_next;
+      stash_due <= (stash_wait_next == '1) & (stash_cooldown_next == '0);
     end
   end
 
@@ -452,7 +461,7 @@ module hle_insert_engine
         end
       end
     end
-    if ((stash_wait == '1) & (stash_cooldown == '0)) begin
+    if (stash_due) begin
       bubble_request = 1'b1;
     end
   end
