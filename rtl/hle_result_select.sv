@@ -74,6 +74,11 @@ module hle_result_select
   logic [TAG_W-1:0]        tag6;
   logic [KEY_W-1:0]        key5;
   logic [KEY_W-1:0]        key6;
+  logic                    search6;        // valid pass of each kind at 6 + L, registered decoded
+  logic                    insert6;
+  logic                    delete6;
+  logic                    kick6;
+  logic                    error6;
 
   // SLOT CHOICE
   logic [15:0]             lfsr;
@@ -153,6 +158,23 @@ module hle_result_select
       v5_valid <= v4_valid;
       v6_valid <= v5_valid;
       v7_valid <= v6_valid;
+    end
+  end
+
+  // The kind at 6 + L is decoded a cycle ahead, since it selects the lock-table update.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search6 <= 1'b0;
+      insert6 <= 1'b0;
+      delete6 <= 1'b0;
+      kick6 <= 1'b0;
+      error6 <= 1'b0;
+    end else begin
+      search6 <= v5_valid & (kind5 == KIND_SEARCH);
+      insert6 <= v5_valid & (kind5 == KIND_INSERT);
+      delete6 <= v5_valid & (kind5 == KIND_DELETE);
+      kick6 <= v5_valid & (kind5 == KIND_KICK);
+      error6 <= v5_valid & (kind5 == KIND_ERROR);
     end
   end
 
@@ -247,102 +269,100 @@ module hle_result_select
     next_present = 1'b0;
     next_result = '0;
 
-    if (v6_valid) begin
-      case (kind6)
-        KIND_SEARCH: begin
-          respond = 1'b1;
-          if (forward) begin
-            status = after_present ? ST_HIT : ST_MISS;
-            result = after_present ? after_result : '0;
-          end else if (lock_hit) begin
-            status = lock_present ? ST_HIT : ST_MISS;
-            result = lock_present ? lock_result : '0;
-          end else if (mem_found) begin
-            status = ST_HIT;
-            result = mem_result;
-          end else if (stash_found) begin
-            status = ST_HIT;
-            result = stash_result;
-          end
+    unique case (1'b1)
+      search6: begin
+        respond = 1'b1;
+        if (forward) begin
+          status = after_present ? ST_HIT : ST_MISS;
+          result = after_present ? after_result : '0;
+        end else if (lock_hit) begin
+          status = lock_present ? ST_HIT : ST_MISS;
+          result = lock_present ? lock_result : '0;
+        end else if (mem_found) begin
+          status = ST_HIT;
+          result = mem_result;
+        end else if (stash_found) begin
+          status = ST_HIT;
+          result = stash_result;
         end
+      end
 
-        KIND_INSERT: begin
-          respond = 1'b1;
-          u6_valid = 1'b1;
-          next_present = 1'b1;
-          next_result = e6_result;
-          if (mem_found) begin
-            status = ST_UPDATED;
-            result = mem_result;
-            u6_mem = 1'b1;
-            write_slot = mem_slot;
-            u6_content.age = mem_age;
-          end else if (stash_found) begin
-            status = ST_UPDATED;
-            result = stash_result;
-            u6_stash = 1'b1;
-            u6_way = stash_way;
-            u6_content.age = stash_age;
-          end else if (free_any6) begin
-            status = ST_INSERTED;
-            u6_mem = 1'b1;
-            write_slot = free_slot;
-          end else begin
-            status = ST_KICKED;
-            u6_mem = 1'b1;
-            u6_chain = 1'b1;
-            write_slot = victim_slot;
-          end
+      insert6: begin
+        respond = 1'b1;
+        u6_valid = 1'b1;
+        next_present = 1'b1;
+        next_result = e6_result;
+        if (mem_found) begin
+          status = ST_UPDATED;
+          result = mem_result;
+          u6_mem = 1'b1;
+          write_slot = mem_slot;
+          u6_content.age = mem_age;
+        end else if (stash_found) begin
+          status = ST_UPDATED;
+          result = stash_result;
+          u6_stash = 1'b1;
+          u6_way = stash_way;
+          u6_content.age = stash_age;
+        end else if (free_any6) begin
+          status = ST_INSERTED;
+          u6_mem = 1'b1;
+          write_slot = free_slot;
+        end else begin
+          status = ST_KICKED;
+          u6_mem = 1'b1;
+          u6_chain = 1'b1;
+          write_slot = victim_slot;
         end
+      end
 
-        KIND_DELETE: begin
-          respond = 1'b1;
-          u6_valid = 1'b1;
-          u6_content.result = '0;
-          u6_content.valid = 1'b0;
-          if (mem_found) begin
-            status = ST_DELETED;
-            result = mem_result;
-            u6_mem = 1'b1;
-            write_slot = mem_slot;
-          end else if (stash_found) begin
-            status = ST_DELETED;
-            result = stash_result;
-            u6_stash = 1'b1;
-            u6_way = stash_way;
-          end
+      delete6: begin
+        respond = 1'b1;
+        u6_valid = 1'b1;
+        u6_content.result = '0;
+        u6_content.valid = 1'b0;
+        if (mem_found) begin
+          status = ST_DELETED;
+          result = mem_result;
+          u6_mem = 1'b1;
+          write_slot = mem_slot;
+        end else if (stash_found) begin
+          status = ST_DELETED;
+          result = stash_result;
+          u6_stash = 1'b1;
+          u6_way = stash_way;
         end
+      end
 
-        KIND_KICK: begin
-          u6_valid = 1'b1;
-          u6_content.age = e6_age;
-          next_present = 1'b1;
-          next_result = e6_result;
-          if (free_any6) begin
-            u6_mem = 1'b1;
-            write_slot = free_slot;
-          end else if (victim_any6 & (e6_count != COUNT_W'(KICK_LIMIT))) begin
-            u6_mem = 1'b1;
-            u6_chain = 1'b1;
-            write_slot = victim_slot;
-          end else if (stash_free_any) begin
-            u6_stash = 1'b1;
-            u6_way = stash_free_way;
-          end else begin
-            overflow = 1'b1;
-            next_present = 1'b0;
-          end
+      kick6: begin
+        u6_valid = 1'b1;
+        u6_content.age = e6_age;
+        next_present = 1'b1;
+        next_result = e6_result;
+        if (free_any6) begin
+          u6_mem = 1'b1;
+          write_slot = free_slot;
+        end else if (victim_any6 & (e6_count != COUNT_W'(KICK_LIMIT))) begin
+          u6_mem = 1'b1;
+          u6_chain = 1'b1;
+          write_slot = victim_slot;
+        end else if (stash_free_any) begin
+          u6_stash = 1'b1;
+          u6_way = stash_free_way;
+        end else begin
+          overflow = 1'b1;
+          next_present = 1'b0;
         end
+      end
 
-        KIND_ERROR: begin
-          respond = 1'b1;
-          status = ST_ERROR;
-        end
+      error6: begin
+        respond = 1'b1;
+        status = ST_ERROR;
+      end
 
-        default: begin
-        end
-      endcase
-    end
+      default: begin
+      end
+    endcase
     u6_channel = write_slot[2:1];
     u6_slot = write_slot[0];
   end
