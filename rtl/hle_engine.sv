@@ -161,6 +161,7 @@ module hle_engine
   logic [ENTRY_W-1:0]     u7_entry;
   logic [COUNT_W-1:0]     u7_count;
   logic [1:0]             u7_bank;
+  logic [1:0]             u7_staged;
   slot_t                  victim;
   logic                   u8_chain;
   slot_t                  moved;
@@ -448,6 +449,7 @@ module hle_engine
     .u7_stash          (u7_stash),
     .u7_chain          (u7_chain),
     .u7_bank           (u7_bank),
+    .u7_staged         (u7_staged),
     .u7_channel        (u7_channel),
     .u7_content        (u7_content),
     .u7_entry          (u7_entry),
@@ -515,7 +517,7 @@ module hle_engine
     .retry_task        (retry_task),
     .retry_take        (retry_take),
     .stage_bank        (u7_bank),
-    .stage_mem         (u7_mem),
+    .stage_write       (u7_staged),
     .stage_channel     (u7_channel[0]),
     .stage_entry       (u7_entry),
     .stage_image       (side_image),

@@ -147,20 +147,21 @@ module hle_ingress_fifo
 
   assign commit_next = commit_pointer + PTR_W'(ing_commit);
 
-  // A rewind comes from a flush, which cancels the ingress pass at cycle 3, so it never
-  // comes with a commit and reads again at the commit pointer. The take then only selects
-  // between registered pointers and their compares with the write pointer.
+  // A rewind comes from a flush, which cancels the ingress pass at cycle 3 and holds the
+  // arbiter, so it never comes with a commit or a take and reads again at the commit
+  // pointer. The take then only selects between registered pointers and their compares
+  // with the write pointer.
   assign written_at_commit = commit_pointer != write_engine;
   assign written_at_head = speculative_pointer != write_engine;
   assign written_after_head = speculative_after != write_engine;
 
   always_comb begin
-    if (ing_rewind) begin
-      speculative_next = commit_pointer;
-      entry_written = written_at_commit;
-    end else if (take) begin
+    if (take) begin
       speculative_next = speculative_after;
       entry_written = written_after_head;
+    end else if (ing_rewind) begin
+      speculative_next = commit_pointer;
+      entry_written = written_at_commit;
     end else begin
       speculative_next = speculative_pointer;
       entry_written = written_at_head;
@@ -206,6 +207,8 @@ module hle_ingress_fifo
     if (checking & !eclk_rst) begin
       assert (!(ing_commit & ing_rewind))
         else $error("ingress commit in a rewind cycle");
+      assert (!(ing_take & ing_rewind))
+        else $error("ingress take in a rewind cycle");
     end
   end
 

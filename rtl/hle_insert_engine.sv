@@ -27,7 +27,7 @@ module hle_insert_engine
 
   // STAGING WRITE, 7 + L
   input  logic [1:0]                       stage_bank,     // same write, one flag a bank
-  input  logic                             stage_mem,      // a bucket write, not a stash write
+  input  logic [1:0]                       stage_write,    // a bucket write, not a stash write, one flag a bank
   input  logic                             stage_channel,  // channel within the bank
   input  logic [ENTRY_W-1:0]               stage_entry,
   input  logic [1:0][BUCKET_W-1:0]         stage_image,   // image formed on each side
@@ -408,7 +408,7 @@ module hle_insert_engine
   logic [1:0]            queued_two;             // at least two
   logic [1:0]            staged;
 
-  assign staged = stage_mem ? stage_bank : 2'b00;
+  assign staged = stage_write;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

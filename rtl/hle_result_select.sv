@@ -50,6 +50,7 @@ module hle_result_select
   output logic                         u7_stash,
   output logic                         u7_chain,
   output logic [1:0]                   u7_bank,        // staging bank written at 7 + L
+  output logic [1:0]                   u7_staged,      // bucket write staged at 7 + L, one flag a bank
   output logic [1:0]                   u7_channel,
   output slot_t                        u7_content,
   output logic [ENTRY_W-1:0]           u7_entry,
@@ -375,6 +376,7 @@ module hle_result_select
       u7_stash <= 1'b0;
       u7_chain <= 1'b0;
       u7_bank <= '0;
+      u7_staged <= '0;
       after_valid <= 1'b0;
     end else begin
       response_valid <= respond;
@@ -383,6 +385,10 @@ module hle_result_select
       u7_chain <= u6_chain;
       u7_bank[0] <= (u6_mem & !write_slot[2]) | u6_stash;
       u7_bank[1] <= u6_mem & write_slot[2];
+      // The bubble request reads its own copy of the bucket write's bank, away from the
+      // staging loads of u7_bank and u7_mem.
+      u7_staged[0] <= u6_mem & !write_slot[2];
+      u7_staged[1] <= u6_mem & write_slot[2];
       after_valid <= v6_valid & ((kind6 == KIND_INSERT) | (kind6 == KIND_DELETE) | (kind6 == KIND_KICK));
     end
   end
