@@ -110,8 +110,11 @@ module hle_arbiter
     end
   end
 
+  // The pass register takes the ingress head unless a kick is granted, so that ing_take,
+  // which also selects the ingress FIFO's read address, does not drive its select. The
+  // register is read only with s1_valid.
   always_ff @(posedge clk) begin
-    s1_pass <= ing_take ? ingress_pass : kick_pass;
+    s1_pass <= (retry_take | queue_pop) ? kick_pass : ingress_pass;
     s1_time <= cycle;
   end
 
