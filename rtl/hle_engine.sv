@@ -76,6 +76,7 @@ module hle_engine
   logic                             s2_ingress;
   logic [CHANNELS-1:0][INDEX_W-1:0] s2_index;
   logic [STASH_SET_W-1:0]           s2_set;
+  logic [CHANNELS-1:0]              s1_reads;
   logic [CHANNELS-1:0]              s2_reads;
   logic                             s3_valid;
   logic                             s3_ingress;
@@ -160,6 +161,7 @@ module hle_engine
   logic [ENTRY_W-1:0]     u7_entry;
   logic [COUNT_W-1:0]     u7_count;
   logic [1:0]             u7_bank;
+  logic [1:0]             u7_staged;
   slot_t                  victim;
   logic                   u8_chain;
   slot_t                  moved;
@@ -264,6 +266,7 @@ module hle_engine
     .s2_ingress    (s2_ingress),
     .s2_index      (s2_index),
     .s2_set        (s2_set),
+    .s1_reads      (s1_reads),
     .s2_reads      (s2_reads),
     .s3_valid      (s3_valid),
     .s3_ingress    (s3_ingress),
@@ -446,6 +449,7 @@ module hle_engine
     .u7_stash          (u7_stash),
     .u7_chain          (u7_chain),
     .u7_bank           (u7_bank),
+    .u7_staged         (u7_staged),
     .u7_channel        (u7_channel),
     .u7_content        (u7_content),
     .u7_entry          (u7_entry),
@@ -513,7 +517,7 @@ module hle_engine
     .retry_task        (retry_task),
     .retry_take        (retry_take),
     .stage_bank        (u7_bank),
-    .stage_mem         (u7_mem),
+    .stage_write       (u7_staged),
     .stage_channel     (u7_channel[0]),
     .stage_entry       (u7_entry),
     .stage_image       (side_image),
@@ -525,6 +529,7 @@ module hle_engine
     .entry_set         (entry_set),
     .mem_sent         (mem_sent),
     .stash_sent       (stash_sent),
+    .s1_reads          (s1_reads),
     .s2_reads          (s2_reads),
     .write_valid       (write_valid),
     .write_channel_out (write_channel),

@@ -27,7 +27,7 @@ module hle_insert_engine
 
   // STAGING WRITE, 7 + L
   input  logic [1:0]                       stage_bank,     // same write, one flag a bank
-  input  logic                             stage_mem,      // a bucket write, not a stash write
+  input  logic [1:0]                       stage_write,    // a bucket write, not a stash write, one flag a bank
   input  logic                             stage_channel,  // channel within the bank
   input  logic [ENTRY_W-1:0]               stage_entry,
   input  logic [1:0][BUCKET_W-1:0]         stage_image,   // image formed on each side
@@ -43,6 +43,7 @@ module hle_insert_engine
   output logic [LOCK_ENTRIES-1:0]          stash_sent,
 
   // MEMORY WRITES, ONE A BANK
+  input  logic [CHANNELS-1:0]              s1_reads,       // channels the pass now at cycle 1 may read at cycle 2
   input  logic [CHANNELS-1:0]              s2_reads,       // channels the pass at cycle 2 may read
   output logic [1:0]                       write_valid,
   output logic [1:0]                       write_channel_out,
@@ -74,7 +75,10 @@ module hle_insert_engine
   logic [LOCK_ENTRIES-1:0] stash_grant;
   logic [ENTRY_W-1:0]      stash_entry;
   logic [1:0]              stash_wait;
+  logic [1:0]              stash_wait_next;
   logic [LAT_W:0]          stash_cooldown;
+  logic [LAT_W:0]          stash_cooldown_next;
+  logic                    stash_due;      // a stash write asks for a bubble, registered
 
   // INSERT QUEUE
   logic [5:0]                 queue_write;
@@ -162,6 +166,9 @@ module hle_insert_engine
   // pick is fetched and sent in the same cycle. The pick of a channel stays while its
   // write is fetched, and the next pick passes over it. A channel that has fetched and
   // sent in one cycle waits one cycle, since its registered pick is the write just sent.
+  // A free bank fetches whenever one of its picks is fresh. With two fresh picks it
+  // fetches from the channel that the pass at cycle 2 leaves free, if only one is, and
+  // otherwise from the preferred channel.
   logic [CHANNELS-1:0][LOCK_ENTRIES-1:0] above;
   logic [CHANNELS-1:0][LOCK_ENTRIES-1:0] pick;
   logic [CHANNELS-1:0]                   pick_valid;
@@ -179,9 +186,12 @@ module hle_insert_engine
   logic [CHANNELS-1:0]                   keep_pick;
   logic [CHANNELS-1:0]                   sent;
   logic [CHANNELS-1:0]                   fetched;
+  logic [CHANNELS-1:0]                   fresh_next;
   logic [1:0]                            prefer_odd;     // the bank's odd channel goes first
+  logic [1:0]                            prefer_next;
   logic [1:0]                            odd;            // channel of the send
-  logic [1:0]                            fetch_odd;      // channel of the fetch
+  logic [1:0]                            fetch_odd;      // channel of the fetch, registered
+  logic [1:0]                            fetch_odd_next;
   logic [1:0]                            bank_busy;
   logic [1:0]                            bank_free;
   logic [1:0]                            send;
@@ -264,13 +274,7 @@ module hle_insert_engine
       send[b] = held_ready[2*b] | held_ready[2*b+1] | fresh_ready[2*b] | fresh_ready[2*b+1];
 
       // a fetch and send in one cycle, or a fetch of a pick that waits for its channel
-      if (send[b] & !held[2*b+odd[b]]) begin
-        fetch[b] = 1'b1;
-        fetch_odd[b] = odd[b];
-      end else begin
-        fetch_odd[b] = fresh[2*b+1] & (!fresh[2*b] | prefer_odd[b]);
-        fetch[b] = bank_free[b] & (fetch_odd[b] ? fresh[2*b+1] : fresh[2*b]);
-      end
+      fetch[b] = bank_free[b] & (fresh[2*b] | fresh[2*b+1]);
       for (int i = 0; i < 2; i++) begin
         sent[2*b+i] = send[b] & (odd[b] == 1'(i));
         fetched[2*b+i] = fetch[b] & (fetch_odd[b] == 1'(i));
@@ -283,6 +287,23 @@ module hle_insert_engine
     write_pick = (send != '0) | (fetch != '0);
   end
 
+  // FETCH CHANNEL
+  // The channel of the next fetch is registered from the state of the next cycle, so that
+  // the staging address is a choice between two pick registers.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      fresh_next[c] = pick_valid[c] & !keep_pick[c] & !(sent[c] & fetched[c]);
+    end
+    for (int b = 0; b < 2; b++) begin
+      prefer_next[b] = send[b] ? !odd[b] : prefer_odd[b];
+      if (s1_reads[2*b] != s1_reads[2*b+1]) begin
+        fetch_odd_next[b] = fresh_next[2*b+1] & (!fresh_next[2*b] | s1_reads[2*b]);
+      end else begin
+        fetch_odd_next[b] = fresh_next[2*b+1] & (!fresh_next[2*b] | prefer_next[b]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       above <= '0;
@@ -290,15 +311,17 @@ module hle_insert_engine
       sent_last <= '0;
       data_load <= '0;
       prefer_odd <= '0;
+      fetch_odd <= '0;
       write_valid <= '0;
     end else begin
       write_valid <= send;
       held <= keep_pick;
       sent_last <= sent & fetched;
       data_load <= fetched;
+      prefer_odd <= prefer_next;
+      fetch_odd <= fetch_odd_next;
       for (int b = 0; b < 2; b++) begin
         if (send[b]) begin
-          prefer_odd[b] <= !odd[b];
           above[2*b+odd[b]] <= LOCK_ENTRIES'(bits_above(32'(picked[2*b+odd[b]])));
         end
       end
@@ -385,11 +408,23 @@ module hle_insert_engine
   logic [1:0]            queued_two;             // at least two
   logic [1:0]            staged;
 
-  assign staged = stage_mem ? stage_bank : 2'b00;
+  assign staged = stage_write;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       queued_next[b] = queued[b] + (ENTRY_W + 1)'(staged[b]) - (ENTRY_W + 1)'(send[b]);
+    end
+    stash_wait_next = stash_wait;
+    if ((wait_stash == '0) | stash_pick) begin
+      stash_wait_next = '0;
+    end else if (stash_wait != '1) begin
+      stash_wait_next = stash_wait + 1'b1;
+    end
+    stash_cooldown_next = stash_cooldown;
+    if (bubble_taken) begin
+      stash_cooldown_next = (LAT_W + 1)'(active_lat) + (LAT_W + 1)'(5);
+    end else if (stash_cooldown != '0) begin
+      stash_cooldown_next = stash_cooldown - 1'b1;
     end
   end
 
@@ -400,22 +435,16 @@ module hle_insert_engine
       queued_two <= '0;
       stash_wait <= '0;
       stash_cooldown <= '0;
+      stash_due <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         queued[b] <= queued_next[b];
         queued_one[b] <= queued_next[b] != '0;
         queued_two[b] <= queued_next[b] > (ENTRY_W + 1)'(1);
       end
-      if ((wait_stash == '0) | stash_pick) begin
-        stash_wait <= '0;
-      end else if (stash_wait != '1) begin
-        stash_wait <= stash_wait + 1'b1;
-      end
-      if (bubble_taken) begin
-        stash_cooldown <= (LAT_W + 1)'(active_lat) + (LAT_W + 1)'(5);
-      end else if (stash_cooldown != '0) begin
-        stash_cooldown <= stash_cooldown - 1'b1;
-      end
+      stash_wait <= stash_wait_next;
+      stash_cooldown <= stash_cooldown_next;
+      stash_due <= (stash_wait_next == '1) & (stash_cooldown_next == '0);
     end
   end
 
@@ -432,7 +461,7 @@ module hle_insert_engine
         end
       end
     end
-    if ((stash_wait == '1) & (stash_cooldown == '0)) begin
+    if (stash_due) begin
       bubble_request = 1'b1;
     end
   end
@@ -477,6 +506,10 @@ module hle_insert_engine
       for (int c = 0; c < CHANNELS; c++) begin
         assert (!held[c] | (picked_valid[c] & ((picked[c] & wait_mem) != '0)))
           else $error("channel %0d holds the image of no waiting write", c);
+        assert (!fetched[c] | fresh[c])
+          else $error("channel %0d fetches with no fresh pick", c);
+        assert (!sent[c] | held[c] | fetched[c])
+          else $error("channel %0d sends a write whose image is not read", c);
       end
     end
   end
