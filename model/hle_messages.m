@@ -3,15 +3,18 @@ const
   ENTRY_COUNT: 2;
   KEY_COUNT: 4;
   BUCKET_COUNT: 2;      -- bucket a on channel 0, bucket b on channel 1, one slot each
-  SET_COUNT: 2;         -- one-way stash
+  STASH_WAYS: 1;        -- 1: two stash sets of one way, 2: one set of two ways
   KICK_LIMIT: 2;
   PASS_LIMIT: 3;        -- passes between the arbiter and the egress write
   FIFO_DEPTH: 2;
   REQUEST_LIMIT: 2;
   SKIP_RESERVED: 1;     -- 0 gives the kick rule without the skip of reserved buckets
   FULL_START: 0;        -- 1 starts only from tables with both buckets full
+  START_PART: 0;        -- 1, 2: only tables with stash place 3 empty, or full
+  DELETE_CLAIM: 1;      -- 0: a delete in flight does not hold its stash set against kicks
+  PENDING_HOLD: 1;      -- 0: an insert or delete ignores a stash write of its set not yet sent
 
-  LOC_COUNT: BUCKET_COUNT + SET_COUNT;
+  LOC_COUNT: BUCKET_COUNT + 2;    -- two buckets, then two stash places (sets or ways)
   TAKEN: 0;
   LOOKED: 1;
   COMMANDED: 2;
@@ -21,7 +24,8 @@ const
 
 -- Keys 0 and 1 (V1, V2) hash to both buckets, key 2 (X1) only to a and key 3
 -- (X2) only to b. A key with one bucket stands for a key whose other buckets
--- are full of residents that no kick picks.
+-- are full of residents that no kick picks. With one way, V2 and X1 share stash
+-- set 0 and V1 and X2 set 1. With two ways every key has set 0.
   V1: 0;
   V2: 1;
   X1: 2;
@@ -32,7 +36,8 @@ type
   tally_t: 0..LOC_COUNT + 2 * ENTRY_COUNT;
   result_t: 0..1;
   entry_t: 0..ENTRY_COUNT-1;
-  loc_t: 0..LOC_COUNT-1;          -- buckets, then stash sets
+  loc_t: 0..LOC_COUNT-1;          -- buckets, then stash sets or ways
+  set_t: 0..1;
   bucket_t: 0..BUCKET_COUNT-1;
   port_t: 0..PORT_COUNT-1;
   count_t: 1..KICK_LIMIT;
@@ -97,7 +102,10 @@ type
   entry_rec: record
     busy: boolean;
     passing: boolean;
-    res: array [loc_t] of boolean;
+    res: array [bucket_t] of boolean;
+    hold: boolean;                   -- stash set held against every pass
+    claim: boolean;                  -- stash set held against kicks only (delete in flight)
+    set: set_t;                      -- the set of hold or claim
     pend: write_t;
     moving: boolean;
     victim: key_t;
@@ -132,18 +140,24 @@ var
   start_ok: boolean;
 
 -- HASH
+function key_set(k: key_t): set_t;
+begin
+  if STASH_WAYS = 2 then return 0; endif;
+  if k = V2 | k = X1 then return 0; endif;
+  return 1;
+end;
+
+function set_of(l: loc_t): set_t;
+begin
+  if STASH_WAYS = 2 then return 0; endif;
+  return l - BUCKET_COUNT;
+end;
+
 function is_candidate(k: key_t; l: loc_t): boolean;
 begin
   if l = 0 then return k != X2; endif;
   if l = 1 then return k != X1; endif;
-  if l = 2 then return k = V2 | k = X1; endif;
-  return k = V1 | k = X2;
-end;
-
-function stash_loc(k: key_t): loc_t;
-begin
-  if k = V2 | k = X1 then return 2; endif;
-  return 3;
+  return set_of(l) = key_set(k);
 end;
 
 function port_of(l: loc_t): port_t;
@@ -153,29 +167,75 @@ begin
 end;
 
 -- LOCK TABLE QUERIES
-function reserved_by(e: entry_t; l: loc_t): boolean;
+function reserved_by(e: entry_t; b: bucket_t): boolean;
 begin
   if !entries[e].busy then return false; endif;
-  return entries[e].res[l];
+  return entries[e].res[b];
+end;
+
+-- A stash set is held against every pass by a kick that may go to the stash,
+-- from its lookup to its check, and by a stash write from its check until it
+-- is sent. A delete holds its set against kicks only, from lookup to check.
+function held_by(e: entry_t; s: set_t): boolean;
+begin
+  if !entries[e].busy then return false; endif;
+  if !entries[e].hold then return false; endif;
+  return entries[e].set = s;
+end;
+
+function claimed_by(e: entry_t; s: set_t): boolean;
+begin
+  if !entries[e].busy then return false; endif;
+  if !entries[e].claim then return false; endif;
+  return entries[e].set = s;
+end;
+
+-- a kick in flight that may pick a free way
+function kick_holds(e: entry_t; s: set_t): boolean;
+begin
+  return held_by(e, s) & entries[e].passing;
 end;
 
 procedure release(e: entry_t);
 begin
-  for l: loc_t do entries[e].res[l] := false; endfor;
+  for b: bucket_t do entries[e].res[b] := false; endfor;
+  entries[e].hold := false;
+  entries[e].claim := false;
+  undefine entries[e].set;
 end;
 
-function reserved_by_other(e: entry_t; l: loc_t): boolean;
+function reserved_by_other(e: entry_t; b: bucket_t): boolean;
 begin
   for f: entry_t do
-    if f != e & reserved_by(f, l) then return true; endif;
+    if f != e & reserved_by(f, b) then return true; endif;
   endfor;
   return false;
 end;
 
-function reserved_any(l: loc_t): boolean;
+function reserved_any(b: bucket_t): boolean;
 begin
   for f: entry_t do
-    if reserved_by(f, l) then return true; endif;
+    if reserved_by(f, b) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function set_blocks_request(s: set_t): boolean;
+begin
+  for f: entry_t do
+    if PENDING_HOLD = 1 then
+      if held_by(f, s) then return true; endif;
+    else
+      if kick_holds(f, s) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function set_blocks_kick(e: entry_t; s: set_t): boolean;
+begin
+  for f: entry_t do
+    if f != e & (held_by(f, s) | claimed_by(f, s)) then return true; endif;
   endfor;
   return false;
 end;
@@ -284,6 +344,24 @@ begin
   endalias;
 end;
 
+-- A kick that goes to the stash and finds both ways free may take either, so
+-- the two ways are symmetric and the start tables need only one order.
+function way_choice(i: pass_index_t): boolean;
+begin
+  alias p: passes[i] do
+    if STASH_WAYS = 1 | p.kind != KICK then return false; endif;
+    if any_free(p) then return false; endif;
+    if bucket_reads(p) > 0 & entries[p.entry].count < KICK_LIMIT then return false; endif;
+    for l: loc_t do
+      if l >= BUCKET_COUNT then
+        if !p.reads[l] then return false; endif;
+        if p.data[l].valid then return false; endif;
+      endif;
+    endfor;
+    return true;
+  endalias;
+end;
+
 -- DATA VIEW
 function view_count(k: key_t): tally_t;
 var n: tally_t;
@@ -314,6 +392,49 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- A stash way holds another key that is present in request order, with a
+-- write that has not reached its port applied.
+function way_taken(l: loc_t; v: key_t): boolean;
+var pending: boolean;
+    taken: boolean;
+begin
+  pending := false;
+  taken := false;
+  for e: entry_t do
+    if entries[e].busy then
+      if entries[e].pend.valid then
+        if !entries[e].pend.written & entries[e].pend.loc = l then
+          pending := true;
+          if entries[e].pend.present then
+            taken := entries[e].pend.key != v & ref_present[entries[e].pend.key];
+          endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if pending then return taken; endif;
+  if !mem[l].valid then return false; endif;
+  return mem[l].key != v & ref_present[mem[l].key];
+end;
+
+function set_full(v: key_t): boolean;
+begin
+  for l: loc_t do
+    if l >= BUCKET_COUNT then
+      if set_of(l) = key_set(v) & !way_taken(l, v) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function unwritten_at(e: entry_t; l: loc_t): boolean;
+begin
+  if !entries[e].busy then return false; endif;
+  if !entries[e].pend.valid then return false; endif;
+  if entries[e].pend.written then return false; endif;
+  return entries[e].pend.loc = l;
 end;
 
 function drained(): boolean;
@@ -358,7 +479,12 @@ begin
   entries[e].pend.present := present;
   if present then entries[e].pend.result := r; endif;
   release(e);
-  entries[e].res[l] := true;
+  if l < BUCKET_COUNT then
+    entries[e].res[l] := true;
+  else
+    entries[e].hold := true;
+    entries[e].set := set_of(l);
+  endif;
 end;
 
 procedure end_pass(e: entry_t);
@@ -417,6 +543,8 @@ begin
       undefine entries[e];
       entries[e].busy := false;
       entries[e].passing := false;
+      entries[e].hold := false;
+      entries[e].claim := false;
       entries[e].moving := false;
       entries[e].pend.valid := false;
     endif;
@@ -528,7 +656,8 @@ begin
     p.phase := LOOKED;
   elsif p.kind = INSERT | p.kind = DELETE then
     for l: loc_t do p.reads[l] := is_candidate(p.key, l); endfor;
-    conflict := exists l: loc_t do p.reads[l] & reserved_any(l) endexists;
+    conflict := (exists b: bucket_t do p.reads[b] & reserved_any(b) endexists)
+                | set_blocks_request(key_set(p.key));
     if conflict | !free_entry_exists() then
       -- cancel with the ingress passes behind, rewind the read pointer
       taken := 0;
@@ -551,7 +680,10 @@ begin
       endfor;
       entries[e].busy := true;
       entries[e].passing := true;
-      entries[e].res := p.reads;
+      for b: bucket_t do entries[e].res[b] := p.reads[b]; endfor;
+      entries[e].hold := false;
+      entries[e].claim := p.kind = DELETE & DELETE_CLAIM = 1;
+      if entries[e].claim then entries[e].set := key_set(p.key); endif;
       entries[e].pend.valid := false;
       entries[e].moving := false;
       p.entry := e;
@@ -574,10 +706,12 @@ begin
     endfor;
     use_stash := entries[e].count = KICK_LIMIT | bucket_reads(p) = 0;
     if use_stash then
-      if reserved_by_other(e, stash_loc(v)) then
+      if set_blocks_kick(e, key_set(v)) then
         conflict := true;
       else
-        p.reads[stash_loc(v)] := true;
+        for l: loc_t do
+          if l >= BUCKET_COUNT & is_candidate(v, l) then p.reads[l] := true; endif;
+        endfor;
       endif;
     endif;
     if conflict then
@@ -587,9 +721,13 @@ begin
       remove_pass(i);
     else
       entries[e].passing := true;
-      for l: loc_t do
-        if p.reads[l] then entries[e].res[l] := true; endif;
+      for b: bucket_t do
+        if p.reads[b] then entries[e].res[b] := true; endif;
       endfor;
+      if use_stash then
+        entries[e].hold := true;
+        entries[e].set := key_set(v);
+      endif;
       p.phase := LOOKED;
     endif;
   else
@@ -709,7 +847,7 @@ endruleset;
 ruleset i: pass_index_t; pick: bucket_t do
 rule "check"
   start_ok & in_order(i, RETURNED)
-  & (needs_pick(i) ? passes[i].reads[pick] : pick = 0)
+  & (needs_pick(i) ? passes[i].reads[pick] : (pick = 0 | way_choice(i)))
 ==>
 var e: entry_t;
     l: loc_t;
@@ -718,7 +856,10 @@ var e: entry_t;
     hit: boolean;
     r: result_t;
     status_updated: boolean;
+    found: boolean;
+    choose: boolean;
 begin
+  choose := way_choice(i);
   alias p: passes[i] do
   if p.kind = SEARCH then
     matches := lock_matches(p.key);
@@ -805,14 +946,26 @@ begin
     elsif bucket_reads(p) > 0 & entries[e].count < KICK_LIMIT then
       displace(e, p, pick, v, r, entries[e].count + 1);
     else
-      assert p.reads[stash_loc(v)] "stash set not read by the pass that writes it";
-      if p.data[stash_loc(v)].valid then
+      assert entries[e].hold "stash set not held by the pass that writes it";
+      -- first free way of the set as the pass read it
+      found := choose;
+      if choose then l := BUCKET_COUNT + pick; endif;
+      for m: loc_t do
+        if !found & m >= BUCKET_COUNT & p.reads[m] then
+          if !p.data[m].valid then
+            l := m;
+            found := true;
+          endif;
+        endif;
+      endfor;
+      if found then
+        set_write(e, l, v, true, r);
+      else
+        assert set_full(v) "drop at a stash set with room";
         release(e);
         ref_present[v] := false;
         undefine ref_result[v];
         if overflow_count < 3 then overflow_count := overflow_count + 1; endif;
-      else
-        set_write(e, stash_loc(v), v, true, r);
       endif;
       undefine entries[e].victim;
       undefine entries[e].victim_result;
@@ -860,6 +1013,13 @@ begin
   content[2] := s0;
   content[3] := s1;
   start_ok := FULL_START = 0 | (a != KEY_COUNT & b != KEY_COUNT);
+  if START_PART = 1 & s1 != KEY_COUNT then start_ok := false; endif;
+  if START_PART = 2 & s1 = KEY_COUNT then start_ok := false; endif;
+  if STASH_WAYS = 2 then
+    -- ways filled in order, keys in increasing order
+    if s0 = KEY_COUNT & s1 != KEY_COUNT then start_ok := false; endif;
+    if s0 != KEY_COUNT & s1 != KEY_COUNT & s0 > s1 then start_ok := false; endif;
+  endif;
   for l: loc_t do
     if content[l] != KEY_COUNT then
       if !is_candidate(content[l], l) then start_ok := false; endif;
@@ -898,6 +1058,8 @@ begin
     undefine entries[e];
     entries[e].busy := false;
     entries[e].passing := false;
+    entries[e].hold := false;
+    entries[e].claim := false;
     entries[e].moving := false;
     entries[e].pend.valid := false;
   endfor;
@@ -918,9 +1080,20 @@ endruleset;
 assume "table allowed by the hash" start_ok;
 
 -- PROPERTIES
-invariant "no index owned by two entries"
+invariant "no bucket reserved by two entries"
+  forall e: entry_t do forall f: entry_t do forall b: bucket_t do
+    e = f | !(reserved_by(e, b) & reserved_by(f, b))
+  endforall endforall endforall;
+
+-- Several entries may hold one stash set, but only one may pick a free way.
+invariant "a kick that may go to the stash holds its set alone"
+  forall e: entry_t do forall f: entry_t do forall s: set_t do
+    e = f | !(kick_holds(e, s) & (kick_holds(f, s) | claimed_by(f, s)))
+  endforall endforall endforall;
+
+invariant "no two writes to one place before the port"
   forall e: entry_t do forall f: entry_t do forall l: loc_t do
-    e = f | !(reserved_by(e, l) & reserved_by(f, l))
+    e = f | !(unwritten_at(e, l) & unwritten_at(f, l))
   endforall endforall endforall;
 
 invariant "every present key held exactly once, no other key held"

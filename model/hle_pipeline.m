@@ -3,14 +3,16 @@ const
   ENTRY_COUNT: 2;
   KEY_COUNT: 4;
   BUCKET_COUNT: 2;      -- buckets a (channel 0) and b (channel 1), one slot each
-  SET_COUNT: 2;         -- one-way stash
+  STASH_WAYS: 1;        -- 1: two stash sets of one way, 2: one set of two ways
   KICK_LIMIT: 2;
   LATENCY: 1;
   FIFO_DEPTH: 2;
   REQUEST_LIMIT: 2;
   SKIP_RESERVED: 1;     -- 0 gives the kick rule without the skip of reserved buckets
+  DELETE_CLAIM: 1;      -- 0: a delete in flight does not hold its stash set against kicks
+  PENDING_HOLD: 1;      -- 0: an insert or delete ignores a stash write of its set not yet sent
 
-  LOC_COUNT: BUCKET_COUNT + SET_COUNT;
+  LOC_COUNT: BUCKET_COUNT + 2;    -- two buckets, then two stash places (sets or ways)
   READ_STAGE: 4;
   RETURN_STAGE: 4 + LATENCY;
   MATCH_STAGE: 5 + LATENCY;
@@ -26,7 +28,8 @@ const
 
 -- Keys 0 and 1 (V1, V2) hash to both buckets, key 2 (X1) only to a and key 3
 -- (X2) only to b. A key with one bucket stands for a key whose other buckets
--- are full of residents that no kick picks.
+-- are full of residents that no kick picks. With one way, V2 and X1 share stash
+-- set 0 and V1 and X2 set 1. With two ways every key has set 0.
   V1: 0;
   V2: 1;
   X1: 2;
@@ -37,7 +40,8 @@ type
   tally_t: 0..LOC_COUNT + 2 * ENTRY_COUNT + 1;
   result_t: 0..1;
   entry_t: 0..ENTRY_COUNT-1;
-  loc_t: 0..LOC_COUNT-1;          -- buckets, then stash sets
+  loc_t: 0..LOC_COUNT-1;          -- buckets, then stash sets or ways
+  set_t: 0..1;
   bucket_t: 0..BUCKET_COUNT-1;
   port_t: 0..BUCKET_COUNT;        -- two bucket channels and the stash port
   count_t: 1..KICK_LIMIT;
@@ -95,7 +99,10 @@ type
   entry_rec: record
     busy: boolean;
     passing: boolean;
-    res: array [loc_t] of boolean;
+    res: array [bucket_t] of boolean;
+    hold: boolean;                -- stash set held against every pass
+    claim: boolean;               -- stash set held against kicks only (delete in flight)
+    set: set_t;                   -- the set of hold or claim
     pend: write_t;
     chain: boolean;               -- a displaced key is on its way to the next pass
     moving: boolean;              -- flight key valid
@@ -124,7 +131,9 @@ var
   mem: array [loc_t] of slot_t;
   stage: array [stage_t] of pass_t;
   entries: array [entry_t] of entry_rec;
-  held_before: array [entry_t] of array [loc_t] of boolean;   -- reservations one cycle ago
+  held_before: array [entry_t] of array [bucket_t] of boolean;   -- reservations one cycle ago
+  hold_before: array [entry_t] of array [set_t] of boolean;
+  claim_before: array [entry_t] of array [set_t] of boolean;
   schedule: array [port_t] of schedule_t;
   centre: moved_t;              -- displaced key registered at the centre in 7 + L
   queue: array [entry_t] of entry_t;
@@ -143,18 +152,24 @@ var
   start_ok: boolean;
 
 -- HASH
+function key_set(k: key_t): set_t;
+begin
+  if STASH_WAYS = 2 then return 0; endif;
+  if k = V2 | k = X1 then return 0; endif;
+  return 1;
+end;
+
+function set_of(l: loc_t): set_t;
+begin
+  if STASH_WAYS = 2 then return 0; endif;
+  return l - BUCKET_COUNT;
+end;
+
 function is_candidate(k: key_t; l: loc_t): boolean;
 begin
   if l = 0 then return k != X2; endif;
   if l = 1 then return k != X1; endif;
-  if l = 2 then return k = V2 | k = X1; endif;
-  return k = V1 | k = X2;
-end;
-
-function stash_loc(k: key_t): loc_t;
-begin
-  if k = V2 | k = X1 then return 2; endif;
-  return 3;
+  return set_of(l) = key_set(k);
 end;
 
 function port_of(l: loc_t): port_t;
@@ -164,30 +179,75 @@ begin
 end;
 
 -- LOCK TABLE QUERIES
-function reserved_by(e: entry_t; l: loc_t): boolean;
+function reserved_by(e: entry_t; b: bucket_t): boolean;
 begin
   if !entries[e].busy then return false; endif;
-  return entries[e].res[l];
+  return entries[e].res[b];
+end;
+
+-- A stash set is held against every pass by a kick that may go to the stash,
+-- from cycle 3 to 6 + L, and by a stash write from 6 + L until it is sent. A
+-- delete holds its set against kicks only, from cycle 3 to 6 + L.
+function held_by(e: entry_t; s: set_t): boolean;
+begin
+  if !entries[e].busy then return false; endif;
+  if !entries[e].hold then return false; endif;
+  return entries[e].set = s;
+end;
+
+function claimed_by(e: entry_t; s: set_t): boolean;
+begin
+  if !entries[e].busy then return false; endif;
+  if !entries[e].claim then return false; endif;
+  return entries[e].set = s;
+end;
+
+-- a kick in flight that may pick a free way
+function kick_holds(e: entry_t; s: set_t): boolean;
+begin
+  return held_by(e, s) & entries[e].passing;
 end;
 
 -- The lookup compares in cycle 2, so a release is seen one cycle late.
-function seen_reserved_by(e: entry_t; l: loc_t): boolean;
+function seen_reserved_by(e: entry_t; b: bucket_t): boolean;
 begin
-  return reserved_by(e, l) | held_before[e][l];
+  return reserved_by(e, b) | held_before[e][b];
 end;
 
-function reserved_by_other(e: entry_t; l: loc_t): boolean;
+function reserved_by_other(e: entry_t; b: bucket_t): boolean;
 begin
   for f: entry_t do
-    if f != e & seen_reserved_by(f, l) then return true; endif;
+    if f != e & seen_reserved_by(f, b) then return true; endif;
   endfor;
   return false;
 end;
 
-function reserved_any(l: loc_t): boolean;
+function reserved_any(b: bucket_t): boolean;
 begin
   for f: entry_t do
-    if seen_reserved_by(f, l) then return true; endif;
+    if seen_reserved_by(f, b) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function set_blocks_request(s: set_t): boolean;
+begin
+  for f: entry_t do
+    if PENDING_HOLD = 1 then
+      if held_by(f, s) | hold_before[f][s] then return true; endif;
+    else
+      if kick_holds(f, s) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function set_blocks_kick(e: entry_t; s: set_t): boolean;
+begin
+  for f: entry_t do
+    if f != e then
+      if held_by(f, s) | hold_before[f][s] | claimed_by(f, s) | claim_before[f][s] then return true; endif;
+    endif;
   endfor;
   return false;
 end;
@@ -219,7 +279,10 @@ end;
 
 procedure release(e: entry_t);
 begin
-  for l: loc_t do entries[e].res[l] := false; endfor;
+  for b: bucket_t do entries[e].res[b] := false; endfor;
+  entries[e].hold := false;
+  entries[e].claim := false;
+  undefine entries[e].set;
 end;
 
 -- PASS FUNCTIONS
@@ -301,12 +364,30 @@ begin
   endalias;
 end;
 
+-- A kick that goes to the stash and finds both ways free may take either, so
+-- the two ways are symmetric and the start tables need only one order.
+function way_choice(): boolean;
+begin
+  alias p: stage[CHECK_STAGE] do
+    if STASH_WAYS = 1 | p.kind != KICK then return false; endif;
+    if any_free(p) then return false; endif;
+    if bucket_reads(p) > 0 & entries[p.entry].count < KICK_LIMIT then return false; endif;
+    for l: loc_t do
+      if l >= BUCKET_COUNT then
+        if !p.reads[l] then return false; endif;
+        if p.data[l].valid then return false; endif;
+      endif;
+    endfor;
+    return true;
+  endalias;
+end;
+
 function pick_ok(pick: bucket_t): boolean;
 begin
   if needs_pick() then
     return stage[CHECK_STAGE].reads[pick];
   endif;
-  return pick = 0;
+  return pick = 0 | way_choice();
 end;
 
 function arrival_ok(op: 0..3; k: key_t; r: result_t): boolean;
@@ -366,6 +447,49 @@ begin
   return n;
 end;
 
+-- A stash way holds another key that is present in request order, with a
+-- write that has not reached its port applied.
+function way_taken(l: loc_t; v: key_t): boolean;
+var pending: boolean;
+    taken: boolean;
+begin
+  pending := false;
+  taken := false;
+  for e: entry_t do
+    if entries[e].busy then
+      if entries[e].pend.valid then
+        if !entries[e].pend.written & entries[e].pend.loc = l then
+          pending := true;
+          if entries[e].pend.present then
+            taken := entries[e].pend.key != v & ref_present[entries[e].pend.key];
+          endif;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if pending then return taken; endif;
+  if !mem[l].valid then return false; endif;
+  return mem[l].key != v & ref_present[mem[l].key];
+end;
+
+function set_full(v: key_t): boolean;
+begin
+  for l: loc_t do
+    if l >= BUCKET_COUNT then
+      if set_of(l) = key_set(v) & !way_taken(l, v) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function unwritten_at(e: entry_t; l: loc_t): boolean;
+begin
+  if !entries[e].busy then return false; endif;
+  if !entries[e].pend.valid then return false; endif;
+  if entries[e].pend.written then return false; endif;
+  return entries[e].pend.loc = l;
+end;
+
 function drained(): boolean;
 begin
   return fifo_count = 0 & queue_count = 0 & !retry_valid & !centre.valid
@@ -398,7 +522,8 @@ begin
     commit_ingress(p.seq);
   elsif p.kind = INSERT | p.kind = DELETE then
     for l: loc_t do p.reads[l] := is_candidate(p.key, l); endfor;
-    conflict := exists l: loc_t do p.reads[l] & reserved_any(l) endexists;
+    conflict := (exists b: bucket_t do p.reads[b] & reserved_any(b) endexists)
+                | set_blocks_request(key_set(p.key));
     if conflict | !free_entry_exists() then
       cancel := true;
       taken := 0;
@@ -413,7 +538,10 @@ begin
       endfor;
       entries[e].busy := true;
       entries[e].passing := true;
-      entries[e].res := p.reads;
+      for b: bucket_t do entries[e].res[b] := p.reads[b]; endfor;
+      entries[e].hold := false;
+      entries[e].claim := p.kind = DELETE & DELETE_CLAIM = 1;
+      if entries[e].claim then entries[e].set := key_set(p.key); endif;
       entries[e].pend.valid := false;
       entries[e].chain := false;
       entries[e].moving := false;
@@ -436,10 +564,12 @@ begin
     endfor;
     use_stash := entries[e].count = KICK_LIMIT | bucket_reads(p) = 0;
     if use_stash then
-      if reserved_by_other(e, stash_loc(v)) then
+      if set_blocks_kick(e, key_set(v)) then
         conflict := true;
       else
-        p.reads[stash_loc(v)] := true;
+        for l: loc_t do
+          if l >= BUCKET_COUNT & is_candidate(v, l) then p.reads[l] := true; endif;
+        endfor;
       endif;
     endif;
     if conflict then
@@ -449,9 +579,13 @@ begin
       clear_pass(p);
     else
       entries[e].passing := true;
-      for l: loc_t do
-        if p.reads[l] then entries[e].res[l] := true; endif;
+      for b: bucket_t do
+        if p.reads[b] then entries[e].res[b] := true; endif;
       endfor;
+      if use_stash then
+        entries[e].hold := true;
+        entries[e].set := key_set(v);
+      endif;
     endif;
   endif;
 end;
@@ -496,7 +630,12 @@ begin
   entries[e].pend.present := present;
   if present then entries[e].pend.result := r; endif;
   release(e);
-  entries[e].res[l] := true;
+  if l < BUCKET_COUNT then
+    entries[e].res[l] := true;
+  else
+    entries[e].hold := true;
+    entries[e].set := set_of(l);
+  endif;
 end;
 
 procedure displace(e: entry_t; var p: pass_t; pick: bucket_t; k: key_t; r: result_t; count: count_t);
@@ -536,12 +675,13 @@ begin
   endfor;
 end;
 
-procedure decide(var p: pass_t; ahead: pass_t; pick: bucket_t);
+procedure decide(var p: pass_t; ahead: pass_t; pick: bucket_t; choose: boolean);
 var e: entry_t;
     l: loc_t;
     v: key_t;
     hit: boolean;
     forward: boolean;
+    found: boolean;
     r: result_t;
 begin
   if p.kind = IDLE | p.kind = BUBBLE then return; endif;
@@ -634,16 +774,28 @@ begin
     elsif bucket_reads(p) > 0 & entries[e].count < KICK_LIMIT then
       displace(e, p, pick, v, r, entries[e].count + 1);
     else
-      assert p.reads[stash_loc(v)] "stash set not read by the pass that writes it";
+      assert entries[e].hold "stash set not held by the pass that writes it";
       entries[e].moving := false;
-      if p.data[stash_loc(v)].valid then
+      -- first free way of the set as the pass read it
+      found := choose;
+      if choose then l := BUCKET_COUNT + pick; endif;
+      for m: loc_t do
+        if !found & m >= BUCKET_COUNT & p.reads[m] then
+          if !p.data[m].valid then
+            l := m;
+            found := true;
+          endif;
+        endif;
+      endfor;
+      if found then
+        set_write(e, l, v, true, r);
+      else
+        assert set_full(v) "drop at a stash set with room";
         p.out_present := false;
         release(e);
         ref_present[v] := false;
         undefine ref_result[v];
         if overflow_count < 3 then overflow_count := overflow_count + 1; endif;
-      else
-        set_write(e, stash_loc(v), v, true, r);
       endif;
     endif;
     if !entries[e].moving then
@@ -704,6 +856,7 @@ end;
 -- PORTS
 procedure port_writes();
 var e: entry_t;
+    l: loc_t;
 begin
   for c: port_t do
     if schedule[c].valid then
@@ -713,10 +866,23 @@ begin
         assert port_of(entries[e].pend.loc) = c "write on the wrong port";
         -- The reservation is released at the pick, two cycles before the port,
         -- so ownership is checked as no other pass holding the index's old data.
+        -- Several entries may write one stash set, so a stash write may pass
+        -- under a pass that read its way where it cannot change that pass's
+        -- decision: a kick picks a free way, an insert or delete finds its key.
+        l := entries[e].pend.loc;
         for s: stage_t do
           if s > (c = STASH_PORT ? RETURN_STAGE : READ_STAGE) & s <= CHECK_STAGE & has_entry(stage[s]) then
-            if stage[s].entry != e then
-              assert !stage[s].reads[entries[e].pend.loc] "write under a pass that holds the old data";
+            if stage[s].entry != e & stage[s].reads[l] then
+              if c != STASH_PORT then
+                assert false "write under a pass that holds the old data";
+              elsif stage[s].kind = KICK then
+                assert entries[e].pend.present = mem[l].valid "stash write that fills or frees a way under a kick";
+              else
+                assert entries[e].pend.key != stage[s].key "stash write of a key under its own pass";
+                if mem[l].valid then
+                  assert mem[l].key != stage[s].key "stash write of a key under its own pass";
+                endif;
+              endif;
             endif;
           endif;
         endfor;
@@ -910,10 +1076,13 @@ begin
   for e: entry_t do
     if entries[e].busy & !entries[e].passing & !entries[e].pend.valid & !entries[e].moving
        & !entries[e].chain & !entry_of_last(e) then
-      assert !(exists l: loc_t do entries[e].res[l] endexists) "entry freed with a reservation";
+      assert !(exists b: bucket_t do entries[e].res[b] endexists) & !entries[e].hold & !entries[e].claim
+        "entry freed with a reservation";
       undefine entries[e];
       entries[e].busy := false;
       entries[e].passing := false;
+      entries[e].hold := false;
+      entries[e].claim := false;
       entries[e].chain := false;
       entries[e].moving := false;
       entries[e].pend.valid := false;
@@ -956,7 +1125,11 @@ begin
   lock_match(p);
   old[MATCH_STAGE] := p;
   for e: entry_t do
-    for l: loc_t do held_before[e][l] := reserved_by(e, l); endfor;
+    for b: bucket_t do held_before[e][b] := reserved_by(e, b); endfor;
+    for s: set_t do
+      hold_before[e][s] := held_by(e, s);
+      claim_before[e][s] := claimed_by(e, s);
+    endfor;
   endfor;
 
   stage := old;
@@ -974,7 +1147,7 @@ begin
   endif;
 
   p := old[CHECK_STAGE];
-  decide(p, old[LAST_STAGE], pick);
+  decide(p, old[LAST_STAGE], pick, way_choice());
   old[CHECK_STAGE] := p;
 
   -- bucket writes staged and not sent, the one staged in this cycle included
@@ -1064,6 +1237,11 @@ begin
   content[2] := s0;
   content[3] := s1;
   start_ok := true;
+  if STASH_WAYS = 2 then
+    -- ways filled in order, keys in increasing order
+    if s0 = KEY_COUNT & s1 != KEY_COUNT then start_ok := false; endif;
+    if s0 != KEY_COUNT & s1 != KEY_COUNT & s0 > s1 then start_ok := false; endif;
+  endif;
   for l: loc_t do
     if content[l] != KEY_COUNT then
       if !is_candidate(content[l], l) then start_ok := false; endif;
@@ -1094,6 +1272,8 @@ begin
     undefine entries[e];
     entries[e].busy := false;
     entries[e].passing := false;
+    entries[e].hold := false;
+    entries[e].claim := false;
     entries[e].chain := false;
     entries[e].moving := false;
     entries[e].pend.valid := false;
@@ -1105,7 +1285,11 @@ begin
     schedule[c].valid := false;
   endfor;
   for e: entry_t do
-    for l: loc_t do held_before[e][l] := false; endfor;
+    for b: bucket_t do held_before[e][b] := false; endfor;
+    for s: set_t do
+      hold_before[e][s] := false;
+      claim_before[e][s] := false;
+    endfor;
   endfor;
   undefine queue;
   queue_count := 0;
@@ -1124,9 +1308,20 @@ endruleset;
 assume "table allowed by the hash" start_ok;
 
 -- PROPERTIES
-invariant "no index owned by two entries"
+invariant "no bucket reserved by two entries"
+  forall e: entry_t do forall f: entry_t do forall b: bucket_t do
+    e = f | !(reserved_by(e, b) & reserved_by(f, b))
+  endforall endforall endforall;
+
+-- Several entries may hold one stash set, but only one may pick a free way.
+invariant "a kick that may go to the stash holds its set alone"
+  forall e: entry_t do forall f: entry_t do forall s: set_t do
+    e = f | !(kick_holds(e, s) & (kick_holds(f, s) | claimed_by(f, s)))
+  endforall endforall endforall;
+
+invariant "no two writes to one place before the port"
   forall e: entry_t do forall f: entry_t do forall l: loc_t do
-    e = f | !(reserved_by(e, l) & reserved_by(f, l))
+    e = f | !(unwritten_at(e, l) & unwritten_at(f, l))
   endforall endforall endforall;
 
 invariant "every present key held exactly once, no other key held"

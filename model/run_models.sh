@@ -41,7 +41,9 @@ run() {
     status=$?
     seconds=$(( $(date +%s) - start ))
     states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$OUT_DIR/$name.log" | tail -1)
-    error=$(grep -m1 -E 'Assertion failed|Invariant .* failed|liveness property .* violated|read of undefined|error:' "$OUT_DIR/$name.log" | sed 's/^[[:space:]]*//')
+    error=$(grep -v 'error trace' "$OUT_DIR/$name.log" \
+        | grep -m1 -E 'Assertion failed|Invariant .* failed|liveness property .* violated|read of undefined|error:' \
+        | sed 's/^[[:space:]]*//')
 
     if [ "$status" -eq 124 ]; then
         echo "$name: FAIL (not finished in $LIMIT_SECONDS s)"
@@ -68,20 +70,40 @@ run() {
 run pipeline hle_pipeline.m pass
 run pipeline_latency2 hle_pipeline.m pass \
     's/^  LATENCY: 1;/  LATENCY: 2;/'
+run pipeline_two_ways hle_pipeline.m pass \
+    's/^  STASH_WAYS: 1;/  STASH_WAYS: 2;/'
 run pipeline_no_skip hle_pipeline.m "liveness property" \
     's/^  SKIP_RESERVED: 1;/  SKIP_RESERVED: 0;/'
+run pipeline_no_delete_claim hle_pipeline.m "fills or frees a way under a kick" \
+    's/^  DELETE_CLAIM: 1;/  DELETE_CLAIM: 0;/'
+run pipeline_no_pending_hold hle_pipeline.m "meets a lock hit" \
+    's/^  PENDING_HOLD: 1;/  PENDING_HOLD: 0;/'
 
 # MESSAGE MODEL
 # Safety over every start table, liveness over the tables with both buckets
-# full, since the liveness pass of the verifier runs on one thread.
+# full, since the liveness pass of the verifier runs on one thread. The
+# liveness run is split in two by the start tables to stay within the limit.
 run messages_safety hle_messages.m pass \
     '/^liveness/,$d'
-run messages_liveness hle_messages.m pass \
-    's/^  FULL_START: 0;/  FULL_START: 1;/'
+run messages_two_ways hle_messages.m pass \
+    '/^liveness/,$d' \
+    's/^  STASH_WAYS: 1;/  STASH_WAYS: 2;/'
+run messages_liveness_1 hle_messages.m pass \
+    's/^  FULL_START: 0;/  FULL_START: 1;/' \
+    's/^  START_PART: 0;/  START_PART: 1;/'
+run messages_liveness_2 hle_messages.m pass \
+    's/^  FULL_START: 0;/  FULL_START: 1;/' \
+    's/^  START_PART: 0;/  START_PART: 2;/'
 run messages_no_skip hle_messages.m "liveness property" \
     's/^  FULL_START: 0;/  FULL_START: 1;/' \
     's/^  PASS_LIMIT: 3;/  PASS_LIMIT: 2;/' \
     's/^  SKIP_RESERVED: 1;/  SKIP_RESERVED: 0;/'
+run messages_no_delete_claim hle_messages.m "drop at a stash set with room" \
+    '/^liveness/,$d' \
+    's/^  DELETE_CLAIM: 1;/  DELETE_CLAIM: 0;/'
+run messages_no_pending_hold hle_messages.m "insert of a key that a lock entry holds" \
+    '/^liveness/,$d' \
+    's/^  PENDING_HOLD: 1;/  PENDING_HOLD: 0;/'
 
 if [ "$failures" -ne 0 ]; then
     echo "model check: $failures run(s) failed"
