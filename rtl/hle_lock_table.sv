@@ -83,7 +83,8 @@ module hle_lock_table
   logic [LOCK_ENTRIES-1:0]                 flight_valid;    // its key is loaded and visible
   logic [LOCK_ENTRIES-1:0]                 pending_visible;
   logic [LOCK_ENTRIES-1:0][CHANNELS-1:0]   reserved_channel;
-  logic [LOCK_ENTRIES-1:0]                 reserved_set;
+  logic [LOCK_ENTRIES-1:0]                 reserved_set;    // against every pass: a kick for the stash, a stash write
+  logic [LOCK_ENTRIES-1:0]                 claimed_set;     // against kicks only: a delete in flight
   logic [LOCK_ENTRIES-1:0][LAT_W:0]        retire_count;
   logic [LOCK_ENTRIES-1:0][SLOT_ID_W-1:0]  entry_slot;
   logic [LOCK_ENTRIES-1:0][CHANNELS-1:0]   entry_read;
@@ -97,14 +98,17 @@ module hle_lock_table
   logic [CHANNELS-1:0]                     bucket_hit;     // before the register
   logic [CHANNELS-1:0]                     hit_channel;
   logic                                    hit_set;
+  logic                                    kick_hit_set;   // also sets that a delete claims
   logic [CHANNELS-1:0]                     ahead_channel;  // index equal to the pass one cycle ahead
   logic                                    ahead_set;
   logic [CHANNELS-1:0]                     last_channel;   // reservations made by that pass
   logic                                    last_set;
+  logic                                    last_claim;     // set reserved or claimed by that pass
 
   // CYCLE 3
   logic [CHANNELS-1:0]                     taken_channel;
   logic                                    taken_set;
+  logic                                    kick_taken_set;
   logic [LOCK_ENTRIES-1:0]                 free;
   logic [LOCK_ENTRIES-1:0]                 allocate;
   logic [LOCK_ENTRIES-1:0]                 kick_entry;
@@ -113,6 +117,7 @@ module hle_lock_table
   logic                                    need_stash;
   logic [CHANNELS-1:0]                     reserve_channel;
   logic                                    reserve_set;
+  logic                                    reserve_claim;
   logic                                    new_entry;
 
   // LATER STAGES
@@ -171,7 +176,9 @@ module hle_lock_table
 
   // RESERVATION LOOKUP, CYCLE 2
   // Every entry is compared with the index of the pass in its own channel. A release in
-  // the same cycle is seen one cycle late, which only costs a replay.
+  // the same cycle is seen one cycle late, which only costs a replay. Inserts and deletes
+  // share a stash set, since a stash write changes one way and only a kick picks a free
+  // way, but a kick for the stash must see every delete of its set that went before it.
   always_comb begin
     bucket_hit = '0;
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
@@ -183,6 +190,7 @@ module hle_lock_table
     if (rst) begin
       hit_channel <= '0;
       hit_set <= 1'b0;
+      kick_hit_set <= 1'b0;
       ahead_channel <= '0;
       ahead_set <= 1'b0;
     end else begin
@@ -191,9 +199,13 @@ module hle_lock_table
         ahead_channel[c] <= s3_valid & (s3_index[c] == s2_index[c]);
       end
       hit_set <= 1'b0;
+      kick_hit_set <= 1'b0;
       for (int e = 0; e < LOCK_ENTRIES; e++) begin
         if (s2_valid & reserved_set[e] & (entry_set[e] == s2_set)) begin
           hit_set <= 1'b1;
+        end
+        if (s2_valid & (reserved_set[e] | claimed_set[e]) & (entry_set[e] == s2_set)) begin
+          kick_hit_set <= 1'b1;
         end
       end
       ahead_set <= s3_valid & (s3_set == s2_set);
@@ -204,6 +216,7 @@ module hle_lock_table
   always_comb begin
     taken_channel = hit_channel | (ahead_channel & last_channel);
     taken_set = hit_set | (ahead_set & last_set);
+    kick_taken_set = kick_hit_set | (ahead_set & last_claim);
     free = ~busy;
     allocate = LOCK_ENTRIES'(lowest_one(32'(free)));
     kick_entry = LOCK_ENTRIES'(1) << s3_pass.entry;
@@ -214,6 +227,7 @@ module hle_lock_table
     s3_read = '0;
     reserve_channel = '0;
     reserve_set = 1'b0;
+    reserve_claim = 1'b0;
     new_entry = 1'b0;
     if (s3_valid) begin
       case (s3_pass.kind)
@@ -225,11 +239,11 @@ module hle_lock_table
           s3_commit = !s3_drop & !s3_flush & (free != '0) & (taken_channel == '0) & !taken_set;
           s3_read = '1;
           reserve_channel = '1;
-          reserve_set = 1'b1;
+          reserve_claim = s3_pass.kind == KIND_DELETE;
           new_entry = 1'b1;
         end
         KIND_KICK: begin
-          s3_commit = !(need_stash & taken_set);
+          s3_commit = !(need_stash & kick_taken_set);
           s3_read = usable;
           reserve_channel = usable;
           reserve_set = need_stash;
@@ -243,6 +257,7 @@ module hle_lock_table
       s3_read = '0;
       reserve_channel = '0;
       reserve_set = 1'b0;
+      reserve_claim = 1'b0;
     end
     s3_cancel = s3_valid & (s3_pass.kind != KIND_KICK) & !s3_commit & !s3_flush;
     s3_bounce = s3_valid & (s3_pass.kind == KIND_KICK) & !s3_commit;
@@ -258,9 +273,11 @@ module hle_lock_table
     if (rst) begin
       last_channel <= '0;
       last_set <= 1'b0;
+      last_claim <= 1'b0;
     end else begin
       last_channel <= reserve_channel;
       last_set <= reserve_set;
+      last_claim <= reserve_set | reserve_claim;
     end
   end
 
@@ -359,6 +376,7 @@ module hle_lock_table
       wait_stash <= '0;
       reserved_channel <= '0;
       reserved_set <= '0;
+      claimed_set <= '0;
       retire_count <= '0;
     end else begin
       for (int e = 0; e < LOCK_ENTRIES; e++) begin
@@ -386,6 +404,7 @@ module hle_lock_table
           pass_active[e] <= 1'b1;
           reserved_channel[e] <= reserved_channel[e] | reserve_channel;
           reserved_set[e] <= reserve_set;
+          claimed_set[e] <= s3_pass.kind == KIND_DELETE;
         end
 
         // decision, 6 + L
@@ -397,6 +416,7 @@ module hle_lock_table
           end
           reserved_channel[e] <= u6_mem ? CHANNELS'(1) << u6_channel : '0;
           reserved_set[e] <= u6_stash;
+          claimed_set[e] <= 1'b0;
           if (u6_mem | u6_stash) begin
             pending_visible[e] <= 1'b1;
           end
@@ -468,8 +488,14 @@ module hle_lock_table
           assert ((owned(reserved_channel[e], entry_index[e], entry_index[f]) & reserved_channel[f]) == '0)
             else $error("entries %0d and %0d own one bucket, channels %b", e, f,
                         owned(reserved_channel[e], entry_index[e], entry_index[f]) & reserved_channel[f]);
-          assert (!(reserved_set[e] & reserved_set[f] & (entry_set[e] == entry_set[f])))
-            else $error("entries %0d and %0d own stash set %h", e, f, entry_set[e]);
+          if (entry_set[e] == entry_set[f]) begin
+            assert (!((reserved_set[e] & pass_active[e]) & ((reserved_set[f] & pass_active[f]) | claimed_set[f]))
+                    & !((reserved_set[f] & pass_active[f]) & claimed_set[e]))
+              else $error("entries %0d and %0d may both change the free ways of stash set %h", e, f, entry_set[e]);
+            assert (!(reserved_set[e] & !pass_active[e] & reserved_set[f] & !pass_active[f]
+                      & (write_way[e] == write_way[f])))
+              else $error("entries %0d and %0d write stash set %h way %0d", e, f, entry_set[e], write_way[e]);
+          end
         end
       end
     end
