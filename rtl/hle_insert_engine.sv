@@ -208,9 +208,11 @@ module hle_insert_engine
     logic [LOCK_ENTRIES-1:0] high;
     logic [LOCK_ENTRIES-1:0] chosen;
     logic [CHANNELS-1:0][INDEX_W-1:0] row;
+    logic [LOCK_ENTRIES-1:0] held_pick;
     for (int c = 0; c < CHANNELS; c++) begin
+      held_pick = held[c] ? picked[c] : '0;
       for (int e = 0; e < LOCK_ENTRIES; e++) begin
-        waiting[e] = wait_mem[e] & (write_channel[e] == 2'(c)) & !(held[c] & picked[c][e]);
+        waiting[e] = wait_mem[e] & (write_channel[e] == 2'(c)) & !held_pick[e];
       end
       high = waiting & above[c];
       if (high != '0) begin
@@ -477,9 +479,11 @@ module hle_insert_engine
                                     input logic [LOCK_ENTRIES-1:0][1:0] channel,
                                     input int                           bank);
     int count;
+    logic [1:0] entry_channel;
     count = 0;
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
-      if (waiting[e] & (channel[e][1] == 1'(bank))) begin
+      entry_channel = channel[e];
+      if (waiting[e] & (entry_channel[1] == 1'(bank))) begin
         count++;
       end
     end
