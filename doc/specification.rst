@@ -140,9 +140,10 @@ there go on), takes no ingress head in that cycle, and sets the speculative
 read pointer back to the committed one (``ing_rewind``), so the same requests
 come again in the same order. Searches and reserved opcodes take no entry and
 cancel only during a link reset, when every request at cycle 3 is dropped with
-the FIFO. An insert or delete cancels if a lock entry is not free or one of its
-four buckets or its stash set is reserved. A reservation released in the same
-cycle is seen one cycle late, which costs a replay and nothing else.
+the FIFO. An insert or delete cancels if a lock entry is not free, one of its
+four buckets is reserved, or its stash set is held (see Entries). A
+reservation released in the same cycle is seen one cycle late, which costs a
+replay and nothing else.
 
 The key, tag, opcode and stash set of every pass are written into the key
 buffer at cycle 3 at a slot counter that steps once a cycle, and read at
@@ -168,7 +169,8 @@ For a search the answer at 6 + L is taken, in this order of priority, from:
 
 A key is held in at most one place that a search can see, which the lock
 table asserts. Inserts, deletes and kicks never meet a lock match or a forward,
-since their buckets and stash set were free at cycle 3.
+since at cycle 3 the key's buckets were free and no stash write of its set
+was waiting to be sent.
 
 Lock table
 ----------
@@ -177,19 +179,21 @@ Entries
 ~~~~~~~
 
 An entry serves one insert or delete and, for an insert that kicks, its whole
-chain. It holds an index per channel and a stash set, each with a reserved
-flag, the key buffer slot of its pass, the kick count, the moving key with its
-result and age, and one pending write (key, result, valid). It is busy while
+chain. It holds an index per channel with a reserved flag, a stash set with a
+held and a claimed flag, the key buffer slot of its pass, the kick count, the
+moving key with its result and age, and one pending write (key, result,
+valid). It is busy while
 its pass is in flight, a displaced key is in flight, a pending write is
 visible, or a write waits for memory or the stash.
 
 - Cycle 3, insert or delete: the lowest free entry is allocated, and all four
-  buckets and the stash set are reserved.
+  buckets are reserved. A delete also claims its stash set.
 - Cycle 3, kick: the usable buckets (section Kicks) are reserved, and the
-  stash set if the kick may go there.
-- 6 + L: the pass is over. The reservation narrows to the bucket or stash set
-  written, or is released if nothing is written. A decided write becomes
-  visible from the next cycle.
+  stash set is held if the kick may go there.
+- 6 + L: the pass is over. The reservation narrows to the bucket written, the
+  set is held for a stash write, or everything is released if nothing is
+  written. A delete's claim ends. A decided write becomes visible from the
+  next cycle.
 - 7 + L: the image (or stash slot) is in staging and the write waits.
 - 8 + L: a displaced key is loaded as the moving key (age plus one,
   saturating at 7) and its kick task is queued.
@@ -204,6 +208,30 @@ delete of that key is still held back, and the released bucket was written
 before the next pass started. Handing the bucket back when the write is sent,
 also with a chain, is not safe, since the message model then lets an insert
 of the moving key through.
+
+A stash set is shared by the passes in flight. Each way is a macro of its
+own, so a stash write changes one way. An update or delete writes the way of
+its own key, a new key never goes to the stash directly, and only a kick that
+goes to the stash chooses a way, the first free one as read at 4 + L. Two
+passes of one key are kept apart by its buckets. The set therefore needs to be
+exclusive only where a choice of free way depends on it:
+
+- Held, against every pass: by a kick that may go to the stash, from cycle 3
+  to 6 + L, and by a stash write from 6 + L until it is sent. An insert or
+  delete cancels on it and a kick bounces. The hold of a stash write keeps
+  its key from committing again before the write is sent, and after the
+  send the retire rule covers it.
+- Claimed, against kicks only: by a delete from cycle 3 to 6 + L. A kick for
+  the stash bounces on it, so it reads its set only after every delete of the
+  set taken before it has written the stash. Without the claim the kick could
+  read a way just before a delete frees it, find the set full and drop its
+  key while the table has room (Protocol models).
+
+Inserts neither hold nor claim a set, and a claim does not stop an insert or
+delete, so inserts and deletes in flight never wait for one another on a
+stash set. Several entries can hold one set at once, each writing its own
+way, but a kick that may go to the stash is alone on its set with no claim
+beside it.
 
 Writes
 ~~~~~~
@@ -294,10 +322,10 @@ from channel s uses the channels other than s whose bucket no other entry has
 reserved. It needs the stash if its count is 32 or it has no usable channel. At
 cycle 3:
 
-- if it needs the stash and another entry has reserved the stash set, it
+- if it needs the stash and another entry holds or claims the stash set, it
   bounces into the retry register,
-- otherwise it commits, reads and reserves the usable buckets, and the stash
-  set if it needs it.
+- otherwise it commits, reads and reserves the usable buckets, and holds the
+  stash set if it needs it.
 
 A kick never waits for a bucket reserved by another chain, which is what stops
 two chains from waiting for each other for ever. At 6 + L:
@@ -324,10 +352,11 @@ loaded at the end of cycle t is empty again at the end of t + 1, and one
 register is enough. The insert queue takes one write a cycle (only at 8 + L)
 and holds at most one task per chain.
 
-A kick cannot bounce for ever. It bounces only on a stash set that another
-entry holds, and a set is held only by a pass in flight, which releases it at
-its 6 + L, or by a stash write waiting for a free stash cycle, which a bubble
-guarantees. A bouncing kick holds no stash set itself.
+A kick bounces only on a stash set that another entry holds or claims. A kick
+or delete in flight lets it go at its 6 + L, and a stash write waiting for a
+free stash cycle is sent, which a bubble guarantees. Inserts never hold a set,
+so only deletes of one set taken without a break could hold a kick back for
+longer. A bouncing kick holds no stash set itself.
 
 The arbiter serves kicks before requests. Since nothing waits in the pipeline,
 every chain moves on, every pending write retires, and entries come free for
@@ -343,6 +372,12 @@ An update (insert of a present key) replaces the result in place and keeps the
 age, also in a stash way. A delete writes the slot or way with valid 0, the key
 kept and the result and age 0. A delete of an absent key (MISS) writes nothing
 and frees its entry.
+
+A way that a delete frees is free for the next kick for its set, which the
+claim and the hold make wait for the delete's write (see Entries). The write
+is sent in cycle t and reaches the way at t + 1. The first kick to find the
+set free is at cycle 2 in t + 1 and reads the set at 4 + L, at t + L + 3 or
+later, so it finds the way free.
 
 Overflow
 ~~~~~~~~
@@ -933,19 +968,19 @@ An empty slot sends one write in each bank, so inserts whose writes all go to
 one bank take two slots each and reach at most 1/2 a cycle. Writes spread over
 both banks can share a bubble.
 
-Inserts and deletes also reserve their stash set from cycle 3 to 6 + L, and one
-that meets a reserved set is cancelled and replayed, with the requests behind
-it, until the set is released. With random keys at r inserts a cycle a new
-insert meets a reserved set with probability about r(L + 3) / 256, 3.3% at
-r = 0.45 and L = 16. The ingress then waits for the rest of that window and the
-replay, about 15 cycles, which costs about 0.5 cycles an insert at L = 16 and
-more at larger L. This, and not the lock entries, limits the rate above about
-16 entries.
+Inserts hold no stash set (see Entries), so a new key is cancelled only for
+want of a lock entry or for a reserved bucket. A cancel costs the rest of the
+blocking pass's window and the replay, about 15 cycles at L = 16, with the
+requests behind it waiting in order. If every insert reserved its set from
+cycle 3 to 6 + L, about r(L + 3) / 256 of new random keys would meet a
+reserved set at r inserts a cycle, 3.3% at r = 0.45 and L = 16, which costs
+about 0.5 cycles an insert.
 
 Measured in RTL simulation on an empty table at L = 16 in full, with a new
 random key at every link cycle, over 1,200 inserts after the first 300 (four
 seeds). All writes go to bank W, or half of them to bank E (keys whose channel
-0 and 1 buckets are full):
+0 and 1 buckets are full). No request was cancelled, and the four seeds gave
+the same figure:
 
 .. list-table::
    :header-rows: 1
@@ -956,36 +991,37 @@ seeds). All writes go to bank W, or half of them to bank E (keys whose channel
      - Half to bank E
    * - 8
      - 0.182 to 0.190
-     - 0.183 to 0.185
-     - 0.186 to 0.188
+     - 0.186
+     - 0.186
    * - 12
      - 0.273 to 0.286
-     - 0.261 to 0.266
-     - 0.268 to 0.275
+     - 0.279
+     - 0.279
    * - 16
      - 0.364 to 0.381
-     - 0.324 to 0.329
-     - 0.342 to 0.353
+     - 0.364
+     - 0.372
    * - 22
      - 0.500 to 0.524
-     - 0.375 to 0.410
-     - 0.433 to 0.451
+     - 0.500
+     - 0.512
    * - 24
      - 0.545 to 0.571
-     - 0.393 to 0.419
-     - 0.448 to 0.472
+     - 0.500
+     - 0.556
 
-With 22 entries that is 400 to 437 M/s in full with writes in one bank. The
-insert rate scales with ``LOCK_ENTRIES`` up to about 16 entries, and the search
-rate does not depend on it.
+With 22 entries that is 533 M/s in full with writes in one bank, the limit of
+one empty slot for every two inserts, and 545 M/s with half of them in bank E.
+The insert rate scales with ``LOCK_ENTRIES`` until the writes of one bank take
+every other slot, and the search rate does not depend on it.
 
 We set ``LOCK_ENTRIES`` to 22 after trial synthesis, which gave 42,236 cells
 at 16 entries, 47,634 at 20, 48,930 at 21, 50,240 at 22 and 52,790 at 24. 22
 comes nearest the estimate of 50,000 instances and is within the 8 to 24
 allowed. That synthesis merged the RTL's register copies (the key copies for
 fan-out, the duplicated port registers), and the entry count was chosen on the
-merged figure. The flow's synthesis keeps them and gives 54,291 cells and
-16,046 flops at 22 entries with the current RTL.
+merged figure. The flow's synthesis keeps them and gives 54,315 cells and
+16,078 flops at 22 entries with the current RTL.
 
 Pin counts
 ~~~~~~~~~~
@@ -1023,9 +1059,11 @@ The engine carries immediate assertions that are active in every simulation:
 - the insert queue never overflows and the retry register is never
   overwritten (one write a cycle needs no assertion, since the queue's only
   write port is the chain push at 8 + L),
-- no two lock entries own one bucket or one stash set, a key matches at most
-  one entry, an entry never gets a second pending write, and a kick only runs
-  on an entry with a chain,
+- no two lock entries own one bucket, a kick that may go to the stash shares
+  its set with no other such kick and no delete's claim, no two stash writes
+  waiting to be sent have one set and way, a key matches at most one entry,
+  an entry never gets a second pending write, and a kick only runs on an
+  entry with a chain,
 - no read and write on one channel in one cycle, and no stash write in a cycle
   with a stash read,
 - each bank's count of staged bucket writes equals its entries whose write
@@ -1074,11 +1112,18 @@ The search, insert and kick protocol is model-checked in Murphi at the
 smallest size at which two kick chains can wait for each other's bucket:
 
 - two lock entries, four keys, two buckets of one slot (a on channel 0, b on
-  channel 1), a one-way stash with two sets, a kick limit of 2, an ingress
-  FIFO of 2, and two requests a run from every table that the hash allows,
+  channel 1), two stash places, a kick limit of 2, an ingress FIFO of 2, and
+  two requests a run from every table that the hash allows,
 - keys V1 and V2 hash to both buckets, X1 only to a and X2 only to b. A key
   with one bucket stands for a key whose other buckets are full of residents
-  that no kick picks.
+  that no kick picks,
+- the stash places are two sets of one way (V2 and X1 share one, V1 and X2
+  the other), the smallest size at which a chain ends in the set of a key
+  being deleted. The runs named two_ways have one set of two ways that every
+  key shares, the smallest size at which two stash writes of one set are in
+  flight. There a kick that finds both ways free may take either, so the ways
+  are symmetric, and only tables with way 0 filled first and the keys in
+  increasing order are started.
 
 The message model (``model/hle_messages.m``) has the arbiter, lock table,
 insert queue, retry register, ingress FIFO with commit and rewind, and the two
@@ -1096,12 +1141,18 @@ cycle, and a fetched write waits in its channel until a slot lets it go.
 
 Both check:
 
-- ownership: no bucket or stash set is reserved by two entries, no write lands
-  under another entry's pass, at most one entry matches a key, and inserts,
-  deletes and kicks never meet a lock match or a forward,
+- ownership: no bucket is reserved by two entries, a kick that may go to the
+  stash shares its set with no other such kick and no delete's claim, no two
+  writes to one bucket or way wait for the port at once, no write lands under
+  another entry's pass that holds the old data (a stash write may pass under
+  an insert or delete of another key, or under a kick if it leaves the way's
+  valid bit as it was), at most one entry matches a key, and inserts, deletes
+  and kicks never meet a lock match or a forward,
 - data: every key that the request order says is present is held exactly once
-  where a search can see it, no absent key is held, and every answer equals
-  the request-order answer, a counted overflow being the only loss,
+  where a search can see it, no absent key is held, every answer equals the
+  request-order answer, and a chain drops its key only where every way of its
+  set holds another present key, with the writes not yet at their port
+  applied. A counted overflow of a full set is the only loss,
 - order: commits and responses follow the request order,
 - deadlock and livelock: from every reachable state a drained state, in which
   every request has completed and every chain has ended, can be reached,
@@ -1110,35 +1161,32 @@ Both check:
   reached its port, a bucket write that meets a read on its channel, a stash
   write that meets a stash read.
 
-A switch turns off the skip of reserved buckets, and both models must then
-fail on the two-chain wait. The models leave out two slots a bucket, four
-channels, four ways, 256 sets and the kick limit of 32, more than two
-requests a run, latencies above 2 in the pipeline model, and the egress
-credits, link reset, mode change, resets, the error opcode, ages, the key
-buffer, the LFSR, the round robin of the write pick, the skip of a channel
-that has just fetched and sent, and the arbiter's wait for a spare lock entry
-(the model takes every request and lets the cycle-3 check cancel it). Any
-resident of the buckets read may be the victim, which covers the RTL's
-choice.
+Switches turn off the skip of reserved buckets, a delete's claim of its stash
+set, and the hold of a stash write until it is sent. Both models must fail
+with each of them (Results). The models leave out two slots a bucket, four
+channels, more than two stash places, 256 sets and the kick limit of 32,
+more than two requests a run, latencies above 2 in the pipeline model, and
+the egress credits, link reset, mode change, resets, the error opcode, ages,
+the key buffer, the LFSR, the round robin of the write pick, the skip of a
+channel that has just fetched and sent, and the arbiter's wait for a spare
+lock entry (the model takes every request and lets the cycle-3 check cancel
+it). Any resident of the buckets read may be the victim, which covers the
+RTL's choice.
 
-The message model checks liveness only from tables with both buckets full,
-since the verifier's liveness pass runs on one thread. A pipeline run with three requests from those
-tables passed 18 million states before its liveness pass, which did not end,
-so sequences of three requests, such as a search between two chain starts,
-are left to the bench.
+The message model checks liveness only from tables with both buckets full and
+with one-way sets, since the verifier's liveness pass runs on one thread, and
+that run is split in two by whether the second stash set starts empty. A
+pipeline run with three requests from those tables passed 18 million states
+before its liveness pass, which did not end, so sequences of three requests,
+such as a search between two chain starts, are left to the bench.
 
 Results
 ~~~~~~~
 
 ``make model`` translates each model with rumur, compiles the verifier with
-``-O2 -mcx16`` and runs it on 4 threads with a limit of 300 s a run. All six
-runs came out as expected in about 11 minutes. The pipeline runs below are of
-the model with the write fetch and the counted bubbles, repeated on 2 threads.
-The message model does not have these rules, and its rows are from the run on
-4 threads. On 2 threads its liveness run takes 338 s, past the limit, and finds
-no error. The pipeline model with three requests and no liveness pass, run once
-by hand on 2 threads and beyond the limit, found no error in 34,875,143 states
-(1,224 s).
+``-O2 -mcx16`` and runs it with a limit of 300 s a run, on ``MODEL_THREADS``
+threads (4 unless set). The table gives the run on 3 threads, in which all
+13 runs came out as expected in 28 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -1150,34 +1198,81 @@ by hand on 2 threads and beyond the limit, found no error in 34,875,143 states
      - Result
    * - pipeline
      - L = 1, all tables
-     - 1,075,340
-     - 151
+     - 1,075,912
+     - 152
      - no error
    * - pipeline_latency2
      - L = 2, all tables
-     - 1,316,645
-     - 201
+     - 1,317,481
+     - 203
+     - no error
+   * - pipeline_two_ways
+     - L = 1, one set of two ways
+     - 1,250,071
+     - 183
      - no error
    * - pipeline_no_skip
      - L = 1, no skip of reserved buckets
      - 1,074,266
-     - 159
+     - 164
      - liveness violated, as expected
+   * - pipeline_no_delete_claim
+     - L = 1, no delete claim
+     - 908,701
+     - 19
+     - stash write that frees a way under a kick, as expected
+   * - pipeline_no_pending_hold
+     - L = 1, no hold of a waiting stash write
+     - 798,164
+     - 16
+     - insert meets a lock hit, as expected
    * - messages_safety
      - 3 passes, all tables, no liveness
-     - 6,862,812
-     - 64
+     - 6,779,001
+     - 131
      - no error
-   * - messages_liveness
-     - 3 passes, both buckets full
-     - 4,397,721
-     - 187
+   * - messages_two_ways
+     - 3 passes, one set of two ways, no liveness
+     - 8,401,450
+     - 162
+     - no error
+   * - messages_liveness_1
+     - 3 passes, both buckets full, second set empty
+     - 2,944,494
+     - 209
+     - no error
+   * - messages_liveness_2
+     - 3 passes, both buckets full, second set full
+     - 1,522,465
+     - 102
      - no error
    * - messages_no_skip
      - 2 passes, both buckets full, no skip
      - 2,016,470
-     - 42
+     - 70
      - liveness violated, as expected
+   * - messages_no_delete_claim
+     - 3 passes, no liveness, no delete claim
+     - 3,731,275
+     - 63
+     - drop at a set with room, as expected
+   * - messages_no_pending_hold
+     - 3 passes, no liveness, no hold of a waiting stash write
+     - 759,823
+     - 11
+     - insert meets a lock match, as expected
+
+A kick for the stash that a delete in flight does not hold back fails in the
+message model with a drop at a set with room. The table holds V1 in a, V2 in
+b and X1 in stash set 0. I(X2) displaces V2 from b, D(X1) reserves a, and
+V2's kick finds a reserved, takes set 0, reads X1 there before the delete's
+write and drops V2, while the request order has set 0 empty. The pipeline
+model fails from V1 in a, V2 in b and X2 in set 1, with I(X1) and D(X2) five
+cycles later, when the delete's write frees the way under V1's kick. This is
+why a delete claims its set against kicks. An insert that passes a stash write of its set that
+has not been sent fails in both models with an insert that meets a lock hit:
+I(X2) updates X2 in the stash, its buckets are released at 6 + L, and a
+second I(X2) commits while the first write waits.
 
 The four-key mutual wait of the second review (S2 in Design review) shows as
 a liveness failure in both models when the skip is off. In the pipeline
