@@ -270,7 +270,7 @@ module hle_result_select
     next_present = 1'b0;
     next_result = '0;
 
-    unique case (1'b1)
+    case (1'b1)
       search6: begin
         respond = 1'b1;
         if (forward) begin
