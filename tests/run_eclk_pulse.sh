@@ -70,7 +70,7 @@ done
 # Each bench run of the design at its own seed and two more, from zeros, all ones and a random start.
 runs=$(python3 -c "import json; print('\n'.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 for args in $runs; do
-  test=$(echo $args | sed 's/.*test=\([a-z]*\).*/\1/')
+  test=$(echo $args | sed 's/.*test=\([a-z_]*\).*/\1/')
   first=$(echo $args | sed 's/.*seed=\([0-9]*\).*/\1/')
   for seed in $first $((first + 100)) $((first + 200)); do
     for start in 0 1 2; do
