@@ -7,7 +7,9 @@ failing case. Rows R1 to R12 and R13 come from the first
 review, S1 to S5 from the second. Every fix is in the plan, the
 specification and the HLE interface. Row M1 is a fault of the RTL that the
 mutant check found later, and row C1 one that the simulation of the routed
-clock cone with its delays found.
+clock cone with its delays found. Rows A1 and W1 are faults of the RTL found
+after layout F9. The change that mends W1 is an architecture change and
+went through a third review, rows W2 to W7.
 
 The status names the runs that exercise each fix and pass on the current RTL,
 or says what is still open and why. Bench runs are named by their arguments
@@ -302,3 +304,93 @@ specification).
        four bad inputs fails. ``tests/run_eclk_pulse.sh`` passes on the new
        RTL and the bench passes in sign-off. F7 itself is not signed off (the
        clocks row of the pending list).
+   * - A1
+     - Full mode, L = 16, searches and inserts at full rate. ``lrst_n``
+       falls inside an eclk cycle. ``link_rst`` rose at once, since its
+       synchronizer was cleared from the pin, and reached the take
+       (``ingress_allow``), the cycle 3 commit (``s3_drop``) and the credit
+       count as data, none of which it resets. One edge could take it in
+       some of them and not others: ``in_flight`` then ends off by one and
+       ``lnk_req_ready`` stays 0 for good, or a lock entry keeps its
+       reservations with no key-buffer slot to release them.
+     - high
+     - The eclk and lclk reset synchronizers sample their pins, so every
+       reset in those domains rises and falls at a clock edge. The cclk
+       reset keeps its asynchronous assertion, since only registers that it
+       clears read it.
+     - Crossing check with the reset entries narrowed to the synchronizer
+       stages; ``make link-reset`` (the engine's ``link_rst`` changes only
+       at eclk edges, ready returns within L + 15 eclk cycles of the fall).
+     - passed on the mended RTL: crossings 16 of 16 on a placed trial (10
+       unlisted crossings on the old RTL), ``make link-reset`` seeds 13 and
+       14 (8 of 8 resets away from an edge on the old RTL).
+   * - W1
+     - Full mode, L = 16, empty table, a new random insert at every link
+       cycle, so that every write goes to channel 0. The rate was 0.167
+       inserts a cycle at 22 entries and 0.166 at 8, not the 22 / 45 that
+       the lock table allows. A bank asked for a bubble only after its write
+       had waited 4 cycles and then not for 3, at even L every bubble met a
+       staging write of its bank, and an insert that found its stash set
+       reserved by another insert was replayed for up to L + 4 cycles.
+     - medium
+     - Write fetch into the channel's data register in any cycle in which
+       the bank is free, bubbles asked from the staging write on, inserts
+       and deletes taken only when a lock entry is sure to be free, and
+       inserts that take no stash set (section Lock table).
+     - test=insert_rate,seed=12 (at least 90% of entries / (2L + 13)) and
+       ``make bench-rate`` at 8 and 22 entries.
+     - passed: 0.500 a cycle at 22 entries, 0.186 at 8.
+   * - W2
+     - 8 entries, L = 16: 8 inserts, then only searches. While no entry is
+       spare, a head seen for the first time waits a cycle for its opcode,
+       so searches are taken every second cycle until the first entry
+       retires, about 7 slots lost. 22 entries lose none.
+     - medium
+     - None in the RTL: the opcode from the FIFO's read data would put the
+       take path back over its budget. The cost is stated in section
+       Lock-table rate.
+     - test=insert_rate,seed=12 and the workload run keep their rates.
+     - open: stated, not mended.
+   * - W3
+     - The write data port registers load only on a fetch, and synthesis
+       gates their clock with leaf gates that no insertion or port-skew
+       budget holds.
+     - low
+     - Measured on the next layout at the port registers in full and econ
+       at SS.
+     - Sign-off's clocks and port budgets on the next layout.
+     - open: no layout of this RTL yet.
+   * - W4
+     - The retire rule's example in section Protocol models is one cycle
+       off the rule's own arithmetic, and the counter's convention (load
+       cycle, last visible cycle) is not written.
+     - low
+     - To be written with the counter convention.
+     - The pipeline model's retire runs.
+     - open: document only.
+   * - W5
+     - "A channel that has fetched and sent skips the next cycle" can be
+       built to block only the send, so that a stale pick is fetched again
+       and its write sent twice.
+     - low
+     - The skip blocks the fetch too (the pick is not fresh in the next
+       cycle), and an RTL check holds every fetched image to a waiting
+       write.
+     - Assertions in the insert engine, in every bench run.
+     - passed in every bench run.
+   * - W6
+     - A rewind or a reset must make the ingress head new again, or the
+       spare check uses the opcode of another request (a replay only).
+       "Entries come free only by retiring" is untrue for a delete that
+       misses and a dropped chain end.
+     - low
+     - Wording in section Lock-table rate and Pipeline.
+     - None beyond the bench.
+     - open: document only.
+   * - W7
+     - ``memN_cmd_wdata`` now carries a fetched image under reads, and the
+       interface did not say that it is defined only for writes.
+     - low
+     - The interface says so.
+     - None needed.
+     - done.

@@ -1013,7 +1013,11 @@ the same figure:
 With 22 entries that is 533 M/s in full with writes in one bank, the limit of
 one empty slot for every two inserts, and 545 M/s with half of them in bank E.
 The insert rate scales with ``LOCK_ENTRIES`` until the writes of one bank take
-every other slot, and the search rate does not depend on it.
+every other slot. Searches alone run at one a cycle whatever the entry count.
+While no entry is spare, a head seen for the first time waits one cycle for
+its opcode, so searches behind inserts that hold every entry are taken every
+second cycle until an entry comes near to free. With 8 entries, 8 inserts and
+then searches lose about 7 slots this way, and with 22 entries none.
 
 We set ``LOCK_ENTRIES`` to 22 after trial synthesis, which gave 42,236 cells
 at 16 entries, 47,634 at 20, 48,930 at 21, 50,240 at 22 and 52,790 at 24. 22
