@@ -103,3 +103,63 @@ the repair, as it already did after the electrical repair for GRT-0228.
 Run by hand on D1's repair database, the stage then ended clean, at
 -40.9 ps of full SS setup on the new route (the repair had estimated
 +0.1 ps on its incremental one).
+
+D1 was then carried on by hand at 8 threads, beside simulations, to learn
+the route and ECO times on this machine. Detailed routing took 3,063 s and
+ended with no violation. The first full ECO round read setup -20.3 ps,
+hold -20.5 ps and 29 slew misses on its extraction, changed 317 cells and
+took the wires off 1,503 nets (726 of them beside a changed cell). Its
+incremental route ended clean in 24.5 minutes, with no DRT-1231, and the
+round took 4,378 s in all. The database was written before the route as
+well (``eco_full_unrouted.odb``), to try the route in a session of its own
+where a round stops on DRT-1231. That trial was not needed here and was not
+run.
+
+Timing of the mended logic
+--------------------------
+
+The worst paths of D1's global route, timed again on its database, led to
+RTL changes in the write scheduler (staging address from the pick
+registers, fetch channel registered a cycle ahead), the ingress FIFO (next
+read pointer kept in a register, compares before the take), the result
+select (kind at 6 + L registered decoded) and the arbiter (the pass
+register selects on a granted kick). A placement and global route of that
+RTL at 3 threads gave, in full mode at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint or stage
+     - D1 (ps)
+     - After (ps)
+   * - place
+     - +28.7
+     - +30.5
+   * - global route, after repair and a new route
+     - -40.9
+     - -16.9
+   * - staging address, bank E
+     - -40.9
+     - +408.5
+   * - ingress FIFO read address
+     - +30.9
+     - +85.6
+   * - clock-gate enables from the result select
+     - -5.2
+     - +61
+
+The remaining miss at global route, -16.9 ps into a lock-table clock gate
+enable, runs from ``wait_mem`` through the entry allocation into the
+``entry_index`` load. It is left to the next layout, whose ECO rounds
+repaired -20.3 ps in D1. The stash-set change in the lock table came later
+and has not been placed.
+
+What the next clean run needs
+-----------------------------
+
+From D1's stage times, the flow to the first ECO round takes about 2 h 40
+min at 12 threads on this machine (route at 8 threads here), and each ECO
+round 45 to 75 minutes when its incremental route is clean. With three
+rounds, the slew stage, sign-off (about 1 h) and the own checks, a clean
+``make signoff`` at 12 threads is estimated at 6 to 7 hours. A round whose
+route stops on DRT-1231 adds about 50 minutes.

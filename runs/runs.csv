@@ -58,3 +58,8 @@ signoff_s8f,bbd30cf,22,"S8's folder carried on: second full round by hand (signo
 signoff_s9,bbd30cf,22,"make signoff from an empty folder, started at 62eaa8f, checkout moved to bbd30cf before the slew stage: SIGNOFF PASS hle: 28 passed",8.8,48.7,6816.5,0,1.7,0,0,11507,67223,closure_s9.rst
 reset_before,7f774ac,22,placement at 4 threads for the crossing check of the narrowed reset entries (crossings FAIL: 10 unlisted in full and in econ),,,,,,,,,59364,reset_assertion.rst
 reset_fixed,eb39ccf,22,placement at 4 threads for the crossing check of the narrowed reset entries (crossings PASS: 16 of 16),,,,,,,,,58734,reset_assertion.rst
+signoff_s10,7f774ac,22,"make signoff THREADS=8 SIGNOFF_FLAGS=--record from an empty folder on a new machine: stopped in detailed routing (fourth iteration, 51 min in); stage times 1.2 to 1.9 times S9's",,,,,,,,,53664,closure_s10.rst
+d1_repair,4874872,22,"make signoff THREADS=12 from an empty folder (reset mend and first write scheduler): repair stage; grt stopped with GRT-0116 in the incremental route after its setup repair",-12.8,38.2,6837.6,-17.5,7.8,,,,,closure_s10.rst
+d1_grt,4874872,22,"grt stage by hand with the grt.tcl of 54e0dc1 (block routed again from the start after the setup repair): no overflow",-40.9,,,-75.5,6.1,0,,,,closure_s10.rst
+d1_route,4874872,22,"route stage by hand at 8 threads (3063 s): no violation; full ECO round's own figures before repair (hold -20.5 ps at FF, 29 slew misses)",-20.3,,,,-20.5,,0,,,closure_s10.rst
+d1_eco_full,4874872,22,"first full ECO round by hand at 8 threads (4378 s): 317 cells changed, 1503 nets rerouted, incremental route clean (24.5 min), no DRT-1231",,,,,,,0,,,closure_s10.rst
