@@ -8,8 +8,9 @@ review, S1 to S5 from the second. Every fix is in the plan, the
 specification and the HLE interface. Row M1 is a fault of the RTL that the
 mutant check found later, and row C1 one that the simulation of the routed
 clock cone with its delays found. Rows A1 and W1 are faults of the RTL found
-after layout F9. The change that mends W1 is an architecture change and
-went through a third review, rows W2 to W7.
+after layout F9. The changes that mend W1 are architecture changes and
+went through a third review, rows W2 to W7 for the write scheduling and W8
+to W11 for the stash-set rule.
 
 The status names the runs that exercise each fix and pass on the current RTL,
 or says what is still open and why. Bench runs are named by their arguments
@@ -75,8 +76,10 @@ specification).
        free and both write it, and one victim is lost uncounted. A stash write
        also had no port cycle and no pending-write cover.
      - high
-     - The stash set is reserved as a fifth index. A stash write uses a cycle
-       with no pass at the stash read and is the entry's pending write.
+     - A kick that may go to the stash holds its set alone (row W11 and
+       section Entries give the rule for inserts and deletes). A stash write
+       uses a cycle with no pass at the stash read and is the entry's
+       pending write.
      - Bench: two chains forced into one stash set, and a search of the
        victim during the stash write.
      - passed for the two chains: test=stash,seed=2 (cliques 0 and 1 into
@@ -392,5 +395,41 @@ specification).
        interface did not say that it is defined only for writes.
      - low
      - The interface says so.
+     - None needed.
+     - done.
+   * - W8
+     - Deletes of absent keys that map to one stash set, one committed every
+       20 cycles or less at L = 16, with searches between. Their claims
+       overlap, so a kick bound for that set bounces from the retry register
+       for as long as they come, takes one pass slot in four and keeps its
+       entry and buckets.
+     - medium
+     - Proposed: a stash-wait flag set by a bouncing kick, on which a
+       delete of that set cancels.
+     - A bench case of such a delete stream with a chain that ends in the
+       stash.
+     - open: stated in section Kicks, not mended.
+   * - W9
+     - The models' counterexample for the delete claim (a kick that reads a
+       way just before a delete frees it and drops its key at a set with
+       room) is no bench case, and the reference model allows that drop.
+     - low
+     - A bench case that sweeps a delete's timing against a chain's last
+       kick into its set.
+     - The pipeline and message models' runs without the claim fail.
+     - open: models only.
+   * - W10
+     - No RTL check covers a kick for the stash that commits while another
+       entry's delete write of the same set waits to be sent.
+     - low
+     - An assertion of that case.
+     - None yet.
+     - open.
+   * - W11
+     - The specification said that inserts never hold a set, which an
+       update of a key in the stash does from 6 + L, and left the held set
+       out of a new key's cancel causes.
+     - low
+     - Wording in sections Entries, Kicks and Lock-table rate.
      - None needed.
      - done.

@@ -227,9 +227,10 @@ exclusive only where a choice of free way depends on it:
   read a way just before a delete frees it, find the set full and drop its
   key while the table has room (Protocol models).
 
-Inserts neither hold nor claim a set, and a claim does not stop an insert or
-delete, so inserts and deletes in flight never wait for one another on a
-stash set. Several entries can hold one set at once, each writing its own
+An insert in flight neither holds nor claims a set (an update of a key in
+the stash holds it from its 6 + L until its write is sent, as above), and a
+claim does not stop an insert or delete, so inserts and deletes in flight
+never wait for one another on a stash set. Several entries can hold one set at once, each writing its own
 way, but a kick that may go to the stash is alone on its set with no claim
 beside it.
 
@@ -354,9 +355,10 @@ and holds at most one task per chain.
 
 A kick bounces only on a stash set that another entry holds or claims. A kick
 or delete in flight lets it go at its 6 + L, and a stash write waiting for a
-free stash cycle is sent, which a bubble guarantees. Inserts never hold a set,
-so only deletes of one set taken without a break could hold a kick back for
-longer. A bouncing kick holds no stash set itself.
+free stash cycle is sent, which a bubble guarantees. An insert holds a set
+only for its own stash write, so only deletes of one set taken without a
+break could hold a kick back for longer: at L = 16, a delete of the set
+every 20 cycles or less holds it for as long as they come. A bouncing kick holds no stash set itself.
 
 The arbiter serves kicks before requests. Since nothing waits in the pipeline,
 every chain moves on, every pending write retires, and entries come free for
@@ -968,8 +970,9 @@ An empty slot sends one write in each bank, so inserts whose writes all go to
 one bank take two slots each and reach at most 1/2 a cycle. Writes spread over
 both banks can share a bubble.
 
-Inserts hold no stash set (see Entries), so a new key is cancelled only for
-want of a lock entry or for a reserved bucket. A cancel costs the rest of the
+Inserts in flight hold no stash set (see Entries), so a new key is cancelled
+only for want of a lock entry, for a reserved bucket, or for a set held by a
+kick or a stash write. A cancel costs the rest of the
 blocking pass's window and the replay, about 15 cycles at L = 16, with the
 requests behind it waiting in order. If every insert reserved its set from
 cycle 3 to 6 + L, about r(L + 3) / 256 of new random keys would meet a

@@ -32,11 +32,14 @@ faults of the RTL were mended after layout F9, each in its own commits:
   passes on the new one, and `make link-reset` holds the engine's view of
   the link reset to eclk edges.
 - The write scheduler fetches a write's image ahead into its channel's data
-  register, asks for bubbles from the staging write on, and the arbiter
-  takes an insert or delete only when a lock entry is sure to be free. The
-  insert rate at L = 16 on an empty table with every write on channel 0
-  rose from 0.167 to about 0.40 a cycle at 22 entries, and 0.18 at 8
-  (design review rows A1 and W1 to W7).
+  register and asks for bubbles from the staging write on, the arbiter
+  takes an insert or delete only when a lock entry is sure to be free, and
+  inserts no longer hold their stash set (deletes claim it against kicks
+  only, which both Murphi models check). The insert rate at L = 16 on an
+  empty table with every write on channel 0 rose from 0.167 to 0.500 a
+  cycle at 22 entries, and from 0.166 to 0.186 at 8 (bench run
+  test=insert_rate,seed=12 and `make bench-rate`; design review rows A1 and
+  W1 to W7).
 
 Run D1 (runs/closure_s10.rst) took a first version of the mended RTL
 through the flow at 12 threads to the first ECO round. Its global route
