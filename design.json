@@ -101,7 +101,8 @@
    "+test=switch +seed=7",
    "+test=backpressure +seed=8",
    "+test=csr +seed=9",
-   "+test=insert_rate +seed=12"
+   "+test=insert_rate +seed=12",
+   "+test=chains +seed=13"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1881,6 +1881,128 @@ module hle_tb;
     probe(clique_key(2, 0));
   endtask
 
+  // Chains from many lock entries at once, so that stash writes of low and
+  // high entries wait together behind a search stream, with searches of the
+  // keys the chains move. The cliques taken have stash sets of their own.
+  task automatic test_chains();
+    int cliques [$];
+    int shared;
+    int c;
+    int first;
+    logic [103:0] key;
+    logic [103:0] residents [$];
+    logic [103:0] spare [$];
+    logic [103:0] movers [$];
+    set_latency(1'b1, 8);
+    change_mode(1);
+    for (int k = 4; k < CLIQUES; k++) begin
+      shared = 0;
+      for (int other = 0; other < CLIQUES; other++) begin
+        if (other != k && stash_set(clique_key(other, 0)) == stash_set(clique_key(k, 0))) begin
+          shared++;
+        end
+      end
+      if (shared == 0) begin
+        cliques.push_back(k);
+        fill_clique(k, 8);
+      end
+    end
+    wait_quiet("clique fill");
+
+    // four chains into each set, each round from a new first clique
+    for (int round = 0; round < 4; round++) begin
+      first = random_range(0, cliques.size() - 1);
+      for (int i = 0; i < cliques.size(); i++) begin
+        c = cliques[(first + i) % cliques.size()];
+        send_expect(OP_INSERT, clique_key(c, 8 + round), random_result(), KICKED, '0);
+      end
+      for (int i = 0; i < 1600; i++) begin
+        c = cliques[random_range(0, cliques.size() - 1)];
+        send(OP_SEARCH, clique_key(c, random_range(0, 8 + round)));
+      end
+      wait_quiet("chains into the stash");
+    end
+
+    // updates and deletes of stash keys, with other stash writes around them
+    for (int round = 0; round < 6; round++) begin
+      stash_residents(residents);
+      if (residents.size() == 0) begin
+        fail("no stored key lies in the stash after the chains");
+        break;
+      end
+      residents.shuffle();
+      for (int i = 0; i < residents.size() && i < 24; i++) begin
+        key = residents[i];
+        case (random_range(0, 4))
+          0: send(OP_DELETE, key);
+          1: send(OP_SEARCH, key);
+          default: send(OP_INSERT, key, random_result());
+        endcase
+        for (int j = random_range(0, 2); j > 0; j--) begin
+          send(OP_SEARCH, residents[random_range(0, residents.size() - 1)]);
+        end
+      end
+      for (int i = 0; i < 60; i++) begin
+        send(OP_SEARCH, residents[random_range(0, residents.size() - 1)]);
+      end
+      wait_quiet("stash updates");
+      foreach (cliques[k]) begin
+        for (int i = 8; i < 12; i++) begin
+          key = clique_key(cliques[k], i);
+          if (!stored.exists(key) && chance(30)) begin
+            send(OP_INSERT, key, random_result());
+          end
+        end
+      end
+      wait_quiet("stash refill");
+    end
+
+    // Chains from entries 0 to 11, while updates of the stash keys of the
+    // other cliques take the entries above. Each chain clique first gets a
+    // free stash way and a key it never held.
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_quiet("stash refill");
+      stash_residents(spare);
+      for (int k = 0; k < 12; k++) begin
+        residents.delete();
+        for (int i = 0; i < spare.size(); i++) begin
+          if (stash_set(spare[i]) == stash_set(clique_key(cliques[k], 0))) begin
+            residents.push_back(spare[i]);
+          end
+        end
+        if (residents.size() == 4) begin
+          send(OP_DELETE, residents[0]);
+        end
+      end
+      wait_quiet("stash ways for the last chains");
+      stash_residents(spare);
+      movers.delete();
+      for (int k = 12; k < cliques.size(); k++) begin
+        for (int i = 0; i < spare.size(); i++) begin
+          if (stash_set(spare[i]) == stash_set(clique_key(cliques[k], 0))) begin
+            movers.push_back(spare[i]);
+          end
+        end
+      end
+      for (int k = 0; k < 12; k++) begin
+        send_expect(OP_INSERT, clique_key(cliques[k], 12 + pass), random_result(), KICKED, '0);
+      end
+      for (int i = 0; i < 900; i++) begin
+        if (movers.size() != 0 && chance(20)) begin
+          send(OP_INSERT, movers[random_range(0, movers.size() - 1)], random_result());
+        end
+        c = cliques[random_range(0, 11)];
+        send(OP_SEARCH, clique_key(c, random_range(0, 12 + pass)));
+      end
+      wait_quiet("last chains");
+    end
+
+    // a mode change waits for every pending write to retire
+    set_latency(1'b0, 12);
+    change_mode(0);
+    probe(clique_key(cliques[0], 0));
+  endtask
+
   task automatic test_latency();
     logic [103:0] key;
     real rate;
@@ -2487,6 +2609,12 @@ module hle_tb;
     test_finished = 1'b1;
   end
 
+  initial begin
+    wait (test_number == 12);
+    test_chains();
+    test_finished = 1'b1;
+  end
+
   // START
   initial begin : MAIN
     real period;
@@ -2551,6 +2679,7 @@ module hle_tb;
       "reset": test_number = 9;
       "insert_rate": test_number = 10;
       "link_reset": test_number = 11;
+      "chains": test_number = 12;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_number != 0) begin
