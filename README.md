@@ -65,7 +65,12 @@ at commit 038edec, with `signoff run --release` passed
 runs/closure_s8.rst) led to the tree-stage and ECO-stage fixes that F9
 carries.
 
-`signoff/pending` lists what CI's groups do not pass on this commit.
+`signoff/pending` is empty. On this commit's RTL and bench, `signoff run
+--only lock,design,bench,coverage,mutants` passes (19 bench items, the
+insert rate at 0.500 a cycle, mutants 26 of 30 and 16 of 20 caught), as do
+`make ci-place ci-early ci-model`, `tests/run_x_check.sh`,
+`tests/run_eclk_pulse.sh`, `make link-reset` and `make bench-rate`. The
+layout groups are not run, since there is no layout of this RTL.
 
 The table gives F5 (release 1.0) and F9, both of the RTL before the mends,
 each from its run's sign-off and own checks on its final database.
