@@ -3,7 +3,7 @@ Runs S10 and D1: a slower machine, and the first layout trial of the mended RTL
 
 Run S10 was to be the clean run of one commit that layout F9 still lacked.
 It started on a new machine and was stopped in detailed routing, since at
-its pace it would not have ended inside a working session and the RTL mends
+its pace it would have run for about 10 hours, and the RTL mends
 of the reset assertion and the write scheduling make F9 out of date. Run D1
 took the mended RTL through the flow at 12 threads as far as the first ECO
 round, to find what the new logic costs in timing and what the flow needs.
