@@ -368,9 +368,11 @@ specification).
        off the rule's own arithmetic, and the counter's convention (load
        cycle, last visible cycle) is not written.
      - low
-     - To be written with the counter convention.
-     - The pipeline model's retire runs.
-     - open: document only.
+     - The example now reads one cycle before the write, and section Retire
+       rule gives the counter's load cycle and last visible cycle.
+     - The pipeline model with the counter at L + 2, run again by hand on
+       the current model (runs/model_check.rst).
+     - done: document only.
    * - W5
      - "A channel that has fetched and sent skips the next cycle" can be
        built to block only the send, so that a stale pick is fetched again
@@ -387,9 +389,11 @@ specification).
        "Entries come free only by retiring" is untrue for a delete that
        misses and a dropped chain end.
      - low
-     - Wording in section Lock-table rate and Pipeline.
+     - Section Pipeline says that a rewind and a reset make the head new
+       again (the RTL already does), and that an entry freed by a missed
+       delete or a dropped chain end is counted only once it is idle.
      - None beyond the bench.
-     - open: document only.
+     - done: document only.
    * - W7
      - ``memN_cmd_wdata`` now carries a fetched image under reads, and the
        interface did not say that it is defined only for writes.

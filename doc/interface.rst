@@ -574,7 +574,12 @@ in reset, including the far side of a FIFO.
      - Clears the control port and MODE, LAT_FULL and LAT_ECON to their
        reset values. An access in progress is dropped, except a MODE write
        whose ``csr_ack`` has risen before ``crst_n`` falls: its mode change
-       is carried out with the select and latency it took. The engine keeps
+       is carried out with the select and latency it took. A write of
+       OVF_COUNT in progress can still clear the count, OVERFLOW and the
+       overflow key, since the engine side can take the request in the
+       eclk cycles before its synchronizer sees it fall, and no ``csr_ack``
+       rises for it.
+       Software reads OVF_COUNT again after this reset. The engine keeps
        running in its active mode with its active latency; ACTIVE_SEL and
        ACTIVE_LAT are kept.
    * - ``erst_n`` and ``crst_n`` together

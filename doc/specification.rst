@@ -121,15 +121,19 @@ reset is being discarded, and no cancel happens in that cycle. Kick passes and
 bubbles give no response and need no credit.
 
 An insert or delete is taken only if a lock entry is sure to be free at its
-cycle 3. Entries come free only by retiring, so the engine registers the
-entries that are free within five cycles (idle, or holding only a sent write
-whose retire counter is at 5 or below). In the next cycle it counts them less
+cycle 3. The engine registers the entries that are free within five cycles
+(idle, or holding only a sent write whose retire counter is at 5 or below).
+Entries also come free at the decision of a delete that misses or of a chain
+whose end is dropped, and the count leaves those out until they are idle, so
+it can be low for a few cycles but never high. In the next cycle it counts them less
 the inserts and deletes that can take an entry first (those at cycles 1 to 3
 and the one that was at cycle 3 a cycle before), and registers whether one
 entry is spare for a take and one more for the pass at cycle 1. The head's
 opcode is used from a register one cycle after the head appears, so that the
 FIFO's read data does not reach the take, and a head seen for the first time
-waits for a spare entry whatever its opcode. The check at cycle 3 stays as it
+waits for a spare entry whatever its opcode. A rewind and a reset make the
+head new again, since the head behind a rewind is another request, and its
+registered opcode would be stale. The check at cycle 3 stays as it
 is.
 
 At cycle 3 a request commits, which moves the ingress FIFO's committed read
@@ -292,8 +296,10 @@ Retire rule
 A pending write stays visible to lock matches until every pass whose read
 reached the port before the write has passed its lock match. A read on the
 port in cycle t is matched at t + L + 2, so a write on the port in cycle t_w
-stays visible through t_w + L + 1. Its counter is loaded with L + 3 when the
-write is sent, two cycles before the port. Stash writes use the same counter,
+stays visible through t_w + L + 1. Its counter is loaded with L + 3 at the end
+of the send cycle t_w - 2 and counts down by one a cycle, and the write is
+matched in every cycle in which the counter is not zero, which is through
+t_w - 2 + L + 3. Stash writes use the same counter,
 which is longer than they need. A run of the pipeline model with the counter
 at L + 2 gives a search a stale result, so L + 3 is the least that works.
 
@@ -1293,10 +1299,11 @@ are a bench case.
 Changed rules were run once by hand to see that the properties catch them:
 
 - A retire counter of L + 2 instead of L + 3 fails in the pipeline model
-  with a stale search result. An update of V1 is followed six cycles later by
-  a search of V1 whose read reaches the port two cycles before the update's
-  write, and the pending write retires before the search's lock match. L + 3
-  is therefore the least count that works.
+  with a stale search result. At L = 1 an update of V1 is followed six
+  cycles later by a search of V1 whose read is on the port one cycle before
+  the update's write (t_w - 1, matched at t_w + L + 1), and the pending write
+  retires one cycle before that match. L + 3 is therefore the least count
+  that works.
 - A chain's bucket reservation handed back at the write pick fails in the
   message model with an insert of a key that a lock entry holds. I(X1)
   displaces V1 from a, a is released when the write leaves, and I(V1)

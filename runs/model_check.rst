@@ -107,10 +107,13 @@ them:
 
 - Retire counter at L + 2 instead of L + 3 (pipeline): ``Assertion failed:
   search returns a stale result``. An update of V1 is followed six cycles
-  later by a search of V1 whose read reaches the port two cycles before
-  the update's write. With the shorter counter the pending write retires
-  before the search's lock match. L + 3 is therefore the least count that
-  works.
+  later by a search of V1 whose read is on the port one cycle before the
+  update's write (the search is at the read stage in the cycle before the
+  write's port cycle). With the shorter counter the pending write retires
+  one cycle before the search's lock match. L + 3 is therefore the least
+  count that works. The run was repeated on the model with the stash-set
+  rule (LATENCY 1, 2 threads) and gave the same assertion, with an update
+  and a search six cycles apart as above.
 - Reservation of a chain's bucket handed back at the write pick
   (message model): ``Assertion failed: insert of a key that a lock entry
   holds``. I(X1) displaces V1 from a, a is handed back when the write
