@@ -42,3 +42,14 @@ LINK_RESET_DIR ?= build/link_reset
 
 link-reset:
 	LINK_RESET_OUT=$(LINK_RESET_DIR) tests/run_link_reset.sh
+
+# DELETE IN A STASH SET AGAINST THE LAST KICK INTO IT
+# A delete at every gap before the last kick of a chain into the full set, on the RTL
+# and on a copy without the delete's claim, which must fail. Outside CI, about three
+# minutes.
+DELETE_CLAIM_DIR ?= build/delete_claim
+
+.PHONY: delete-claim
+
+delete-claim:
+	DELETE_CLAIM_OUT=$(DELETE_CLAIM_DIR) tests/run_delete_claim.sh
