@@ -418,17 +418,26 @@ specification).
        way just before a delete frees it and drops its key at a set with
        room) is no bench case, and the reference model allows that drop.
      - low
-     - A bench case that sweeps a delete's timing against a chain's last
-       kick into its set.
-     - The pipeline and message models' runs without the claim fail.
-     - open: models only.
+     - A test that sweeps a delete's commit against a chain's last kick
+       into its full set, from 0 to 2L + 15 cycles at L = 16 in full.
+     - ``make delete-claim`` (outside CI), on the RTL and on a copy without
+       the claim, which must fail. The models' runs without the claim fail
+       too.
+     - passed on the RTL at every gap that occurs (47 of 48; gap 26 cannot
+       occur). The copy without the claim drops the last victim with a way
+       free at gaps 0 to 4. Only one chain runs and its stash write is
+       sent at its earliest, so a stash write delayed by a busy bank is not
+       covered.
    * - W10
      - No RTL check covers a kick for the stash that commits while another
        entry's delete write of the same set waits to be sent.
      - low
-     - An assertion of that case.
-     - None yet.
-     - open.
+     - A checker bound into the lock table by the delete-claim test. It
+       counts the delete from its commit at cycle 3, since without the claim
+       the kick commits before the delete decides its write.
+     - ``make delete-claim``.
+     - passed: no flag on the RTL; on the copy without the claim it flags
+       gaps 0 to 19. The checker is not in the bench runs.
    * - W11
      - The specification said that inserts never hold a set, which an
        update of a key in the stash does from 6 + L, and left the held set

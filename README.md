@@ -128,6 +128,7 @@ the worst path of each mode.
 | `make eclk-pulse-sdf` | The eclk pulse check on the routed clock cone with SDF delays at SS and FF (Icarus) |
 | `make bench-rate` | The bench's insert_rate run at 8 and 22 lock entries, each on an RTL copy with that default (Verilator, outside CI) |
 | `make link-reset` | Link resets in full-rate traffic, with the engine's view of `lrst_n` held to eclk edges (Verilator, outside CI) |
+| `make delete-claim` | A delete in a full stash set at every gap before the last kick of a chain into it, on the RTL and on a copy without the delete's claim, which must fail (Verilator, outside CI) |
 | `make images` | The layout and eclk-tree pictures of the final database |
 | `make model` | The Murphi models of the lock-table protocol |
 
