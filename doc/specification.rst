@@ -236,7 +236,9 @@ the stash holds it from its 6 + L until its write is sent, as above), and a
 claim does not stop an insert or delete, so inserts and deletes in flight
 never wait for one another on a stash set. Several entries can hold one set at once, each writing its own
 way, but a kick that may go to the stash is alone on its set with no claim
-beside it.
+beside it. An update of a key in that set can still write its way under the
+kick, since the write keeps the way's valid bit and so cannot change where
+the kick puts its key.
 
 Writes
 ~~~~~~
@@ -1282,7 +1284,9 @@ V2's kick finds a reserved, takes set 0, reads X1 there before the delete's
 write and drops V2, while the request order has set 0 empty. The pipeline
 model fails from V1 in a, V2 in b and X2 in set 1, with I(X1) and D(X2) five
 cycles later, when the delete's write frees the way under V1's kick. This is
-why a delete claims its set against kicks. An insert that passes a stash write of its set that
+why a delete claims its set against kicks, and ``make delete-claim`` runs
+a delete at every gap before the last kick of a chain into its full set at
+L = 16. An insert that passes a stash write of its set that
 has not been sent fails in both models with an insert that meets a lock hit:
 I(X2) updates X2 in the stash, its buckets are released at 6 + L, and a
 second I(X2) commits while the first write waits.
