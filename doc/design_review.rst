@@ -361,8 +361,10 @@ specification).
      - low
      - Measured on the next layout at the port registers in full and econ
        at SS.
-     - Sign-off's clocks and port budgets on the next layout.
-     - open: no layout of this RTL yet.
+     - Sign-off's clocks and port budgets on layout F10 (run S11).
+     - passed: the clocks group holds every port register within the window
+       of its clock's mean arrival, and the slack group meets the port
+       budgets in every mode at SS and FF.
    * - W4
      - The retire rule's example in section Protocol models is one cycle
        off the rule's own arithmetic, and the counter's convention (load

@@ -6,13 +6,9 @@ ASAP7 block of 167.4 x 216.54 um with 15 SRAM macros. These notes give what the
 chip team needs to place, connect and time it. The ports and registers are in
 the HLE interface, and the design behind them in the HLE specification.
 
-The figures below come from sign-off run S5 on layout F5, the database of
-release 1.0 (SIGNOFF PASS), and from the hand-off views written from it. The
-eclk low phase with the layout's delays is 0.432 ns at SS against the
-specification's 0.440 ns, which stays open for release 1.0 (see the clocks
-below). The RTL after release 1.0 merges the selector's sources with a NOR3
-and an inverter (design review C1); its layout F7 gives 0.462 ns, and is not
-signed off (runs/closure_s7.rst).
+The figures below come from sign-off run S11 on layout F10 (SIGNOFF PASS)
+and from the hand-off views written from it, except where a table names run
+S5 on layout F5, the database of release 1.0.
 
 Views
 -----
@@ -48,8 +44,8 @@ every view back and fails if one does not read back whole.
      - The block's constraints of each mode, written out on the final layout
        as plain SDC, one file for SS and one for FF. Each port budget names
        the port register nearest the mean clock arrival at that corner
-       (``u_egress.prefetch[1][20]`` for the link at SS and
-       ``u_egress.prefetch[0][21]`` at FF on F9), so a corner must be timed
+       (``u_egress.response[10]`` for the link at SS and
+       ``u_egress.prefetch[0][4]`` at FF on F10), so a corner must be timed
        with its own file. They need no other file.
 
 The read-back uses the tools that the chip team would use. KLayout reads the
@@ -128,9 +124,9 @@ Both sources must toggle during the power-up reset, at least four cycles each,
 because the selector cannot turn off a stopped source. The HLE interface
 (Resets) gives when a source may stop at other times. A mode change gives no
 eclk phase shorter than a source phase. The cell delays on the way to the
-registers stretch the high phase and shorten the low phase, by 36 ps at SS
-(``mclk_hi`` low phase of 469 ps arrives as 432 ps at the root of eclk) and
-16 ps at FF, before any duty error of the source.
+registers stretch the high phase and shorten the low phase, by 9 ps at SS
+(an ``mclk_hi`` low phase of 469 ps arrives as 460 ps) and 3 ps at FF on
+F10, before any duty error of the source.
 
 The memory controllers must run from the same source as eclk and should match
 the block's eclk insertion, from the ``mclk_hi`` or ``mclk_lo`` pin to the
@@ -201,21 +197,21 @@ their own corner:
 .. list-table::
    :header-rows: 1
 
-   * - Clock (F9 views)
+   * - Clock (F10 views)
      - SS early / late / mean (ps)
      - FF early / late / mean (ps)
    * - eclk, full
-     - 300.6 / 357.3 / 328.8
-     - 196.6 / 233.3 / 214.7
+     - 277.9 / 333.5 / 305.3
+     - 181.8 / 217.0 / 199.0
    * - eclk, econ
-     - 300.6 / 357.3 / 330.2
-     - 196.6 / 233.3 / 216.1
+     - 277.9 / 333.5 / 307.1
+     - 181.8 / 217.0 / 200.6
    * - lclk
-     - 183.9 / 214.5 / 197.4
-     - 123.5 / 143.1 / 133.3
+     - 172.1 / 199.8 / 185.9
+     - 116.8 / 134.3 / 125.5
    * - cclk
-     - 81.7 / 95.3 / 88.5
-     - 52.3 / 60.3 / 56.3
+     - 81.5 / 94.9 / 91.9
+     - 52.6 / 60.4 / 58.5
 
 To time the block through a model, place the external delays on a clock with
 this latency (early and late), and propagate the real clock to the model's
@@ -223,12 +219,12 @@ clock pin. OpenSTA subtracts the model's clock-tree path from an ideal clock
 at the pin, which puts every input check about one insertion delay early.
 write_timing_model leaves out the 5% OCV derate, so each input's setup and
 hold constraints carry what the derate takes from that input's worst path
-inside the block, up to 30.4 ps on F9, as the model's notes state. Outputs keep one
+inside the block, up to 25.1 ps on F10, as the model's notes state. Outputs keep one
 clock-to-output time, the late one, without the derate, so their hold figures
-are optimistic. On the F9 views the models read lclk setup up to 7.4 ps
-above the flat block's port paths at SS (3.5 ps at FF), and lclk hold 3.3 ps
-below. Their eclk figures are 12 to 50 ps and their cclk setup figures 26 to
-49 ps pessimistic. The comparison is in the record of run S9.
+are optimistic. On the F10 views the models read lclk setup up to 7.3 ps
+above the flat block's port paths at SS (3.3 ps at FF), and lclk hold 3.7 ps
+below (1.4 ps at FF). Their eclk figures are 12 to 62 ps and their cclk setup
+figures 26 to 48 ps pessimistic. The comparison is in the record of run S11.
 
 Mode change
 -----------
@@ -306,16 +302,17 @@ and the chip's drop adds to it.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run S5, F5)
+   * - Figure (run S11, F10)
      - Value
    * - IR drop, VDD
-     - 1.99% (13.9 mV), at an ingress FIFO macro
+     - 1.98% (13.9 mV), at an ingress FIFO macro
    * - IR drop, VSS
-     - 2.31% (16.2 mV), at a macro clock buffer beside the ingress FIFO macros
+     - 2.18% (15.2 mV), at a clock gate and a leaf clock buffer on the east
+       edge
    * - Power at the sustained-search workload, full, TT
-     - 122.5 mW, of which macros 84.2 mW and clock 11.7 mW
+     - 119.6 mW (sign-off's power group)
    * - Standard-cell power, searching and idle (link idle, full, TT)
-     - 48.1 mW and 4.0 mW (8.4%)
+     - 45.9 mW and 3.8 mW (8.4%)
 
 The requirements assume 2 mW a macro at 1066 MHz. Sign-off's activity gives
 the macros more (up to 8 mW for a FIFO macro), and the IR figures above use
@@ -330,8 +327,8 @@ clocks every register, the clock gates are open and the reset synchronizers
 are bypassed. ``scan_en`` at 1 shifts the chains, and it is held at 0 in the
 functional modes.
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 16,000 scan flops in
-chains of 1,000 (run S5). ASAP7's scan flop has only an inverted output,
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``, 16,098 scan flops in
+chains of 1,006 or 1,007 (run S11). ASAP7's scan flop has only an inverted output,
 so a chain inverts its data once for every flop. In shift mode the tester
 drives and samples every port on ``tclk`` with 2 ns of external delay from the
 mean arrival.
@@ -341,11 +338,12 @@ Known limits
 
 - Full search rate needs a memory latency of 18 cycles or less. Above that
   the rate is about f(eclk) x 32 / (L + 14).
-- The eclk low phase with the layout's delays on the clock cone is 0.432 ns
-  at SS against 0.440 ns (runs/eclk_pulse_sdf.rst), so a source duty error
-  reaches the registers with 8 ps less than the specification allows.
+- The eclk low phase with the layout's delays on the clock cone is 0.460 ns
+  at SS against 0.440 ns on F10, so a source duty error of up to 20 ps
+  reaches the registers within the specification. The check covers the
+  clock cone only, with SDF delays (runs/closure_s11.rst).
 - The macro models are typical only, so timing through them, macro power and
   IR drop are estimates.
-- The views were written and read back on the final F5 database of run S5.
+- The views were written and read back on the final F10 database of run S11.
 - Not run: timing of the block inside a chip netlist, and any corner other
   than SS, TT and FF at sign-off and SS and FF for the views.

@@ -11,26 +11,35 @@ shift, with about 50,000 cells and 15 SRAM macros, by our own Yosys and
 OpenROAD scripts driven by make.
 
 
-![HLE layout F9: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
+![HLE layout F10: standard cells in the west half, signal routing M2 to M7 in the east half, the 15 macros labelled](runs/layout_final.png)
 
-The picture is the final database of layout F9 (run S9,
-runs/closure_s9.rst), drawn by `make images`. Its eclk tree is in
-runs/clock_tree_f9.png, and F7's and F5's in runs/clock_tree_f7.png and
-runs/clock_tree_f5.png.
+The picture is the final database of layout F10 (run S11,
+runs/closure_s11.rst), drawn by `make images`. Its eclk tree is in
+runs/clock_tree_f10.png, and those of earlier layouts in
+runs/clock_tree_f9.png, runs/clock_tree_f7.png and runs/clock_tree_f5.png.
 
 ## Status
 
-**The RTL of this commit is not laid out, and so not signed off.** Two
-faults of the RTL were mended after layout F9, each in its own commits:
+**Layout F10 is signed off.** It comes from one `make signoff THREADS=12
+SIGNOFF_FLAGS=--record`, run S11, in a fresh clone of commit 8ba44d0 with
+an empty build folder and no stage run by hand. It gave
+`SIGNOFF PASS hle: 28 passed`, and every own check passed
+(`check-own: PASS`). runs/signoff.csv is S11's record, and
+runs/closure_s11.rst gives the wall time of each stage. The commits after
+8ba44d0 change documents, run records and an own test outside CI
+(`make delete-claim`, with its target in flow/tests.mk), and no input of
+the flow, the bench or sign-off.
 
-- The eclk and lclk reset synchronizers now sample their pins, so each
+F10 is the first layout of the RTL with two mends made after layout F9:
+
+- The eclk and lclk reset synchronizers sample their pins, so each
   reset asserts at a clock edge. Before, a link reset rose anywhere in the
   cycle and reached engine logic that it does not clear (the take, the
   cycle 3 commit, the credit count), which could leave `lnk_req_ready` at 0
   for good (runs/reset_assertion.rst). The crossing check with the reset
   entries narrowed to the synchronizer stages fails on the old RTL and
-  passes on the new one, and `make link-reset` holds the engine's view of
-  the link reset to eclk edges.
+  passes on the new one (16 of 16 on F10), and `make link-reset` holds the
+  engine's view of the link reset to eclk edges.
 - The write scheduler fetches a write's image ahead into its channel's data
   register and asks for bubbles from the staging write on, the arbiter
   takes an insert or delete only when a lock entry is sure to be free, and
@@ -39,69 +48,49 @@ faults of the RTL were mended after layout F9, each in its own commits:
   empty table with every write on channel 0 rose from 0.167 to 0.500 a
   cycle at 22 entries, and from 0.166 to 0.186 at 8 (bench run
   test=insert_rate,seed=12 and `make bench-rate`; design review rows A1 and
-  W1 to W7).
+  W1 to W11).
 
-Run D1 (runs/closure_s10.rst) took a first version of the mended RTL
-through the flow at 12 threads to the first ECO round. Its global route
-stage now routes the block again after its setup repair, since the
-incremental route stopped with GRT-0116, and the worst paths that D1 found
-in the new logic were shortened in the RTL. The machine is now about 1.5
-times slower per stage than the one that made S9: run S10, a clean
-`make signoff` of commit 7f774ac at 8 threads, was stopped in detailed
-routing, with a projected 10 hours in all. The next clean run is planned at
-12 threads.
+Layout F9 (run S9, runs/closure_s9.rst) was the signed-off layout of the
+RTL before the mends, and release 1.0 (doc/release_1.0.rst) is layout F5 of
+run S5, signed off at commit 038edec with `signoff run --release` passed.
+F10 has not been through `signoff run --release`. `make views` and
+`make views-check` ran on F10's final database beside sign-off and passed
+(runs/closure_s11.rst).
 
-**Layout F9** (run S9, runs/closure_s9.rst) is the last signed-off layout,
-of the RTL before the two mends. `make signoff THREADS=8
-SIGNOFF_FLAGS=--record`, started in a fresh clone of commit 62eaa8f with an
-empty build folder, gave `SIGNOFF PASS hle: 28 passed`, and every own check
-passed (`check-own: PASS`). Its checkout moved once, during the first ECO
-round, to commit bbd30cf, which changes only the slew stage's script, before
-that stage ran. runs/signoff.csv is S9's record.
+`signoff/pending` is empty. Open weaknesses, none of them a missed target,
+are listed in doc/design_review.rst (rows W2 and W8 are medium) and at the
+end of runs/closure_s11.rst.
 
-**Release 1.0** (doc/release_1.0.rst) is layout F5 of run S5, signed off
-at commit 038edec, with `signoff run --release` passed
-(runs/closure_s5.rst). Layouts F7 and F8 (runs/closure_s7.rst,
-runs/closure_s8.rst) led to the tree-stage and ECO-stage fixes that F9
-carries.
+The table gives F10 and F9, each from its run's sign-off and own checks on
+its final database.
 
-`signoff/pending` is empty. On this commit's RTL and bench, `signoff run
---only lock,design,bench,coverage,mutants` passes (19 bench items, the
-insert rate at 0.500 a cycle, mutants 26 of 30 and 16 of 20 caught), as do
-`make ci-place ci-early ci-model`, `tests/run_x_check.sh`,
-`tests/run_eclk_pulse.sh`, `make link-reset` and `make bench-rate`. The
-layout groups are not run, since there is no layout of this RTL.
-
-The table gives F5 (release 1.0) and F9, both of the RTL before the mends,
-each from its run's sign-off and own checks on its final database.
-
-| Target | Limit | F5, run S5 (signed off) | F9, run S9 (signed off) |
+| Target | Limit | F10, run S11 (signed off) | F9, run S9 (signed off, RTL before the mends) |
 |---|---|---|---|
 | Search rate, full, L = 16 | at least 1,066 M/s | 1,066.1 M/s | 1,066.1 M/s |
-| Search latency, FIFO to FIFO | at most L + 9 cycles | asserted in every run; 30.0 ns link to link at L = 16 | the same |
-| Cells | about 50,000 | 53,663 synthesized (register copies kept), 71,368 final | 53,664 synthesized, 67,223 final |
+| Insert rate, full, L = 16, 22 entries, empty table | at least 90% of 22 / 45 a cycle (0.44) | 0.500 a cycle (0.186 at 8 entries, `make bench-rate`) | 0.167 a cycle (bench on the RTL before the mends) |
+| Search latency, FIFO to FIFO | at most L + 9 cycles | L + 7, asserted in every run; 30.3 ns link to link at L = 16 | the same, 30.0 ns |
+| Cells | about 50,000 | 54,422 synthesized, 67,223 final | 53,664 synthesized, 67,223 final |
 | RTL to netlist (rtl group) | every register paired | pass | pass |
-| eclk insertion | at most 420 ps | 330.2 ps slow, 218.5 ps fast | 362.4 ps slow, 239.4 ps fast |
-| eclk skew | at most 80 ps | 53.9 ps slow, 40.2 ps fast | 63.4 ps slow, 39.8 ps fast |
-| Clock-pin slew, TT | at most 60 ps | 36.2 ps | 36.7 ps |
-| Slew, data pins | at most 320 ps | 287 ps worst, at SS | 318.6 ps worst, at SS (after the slew stage) |
-| Setup, SS | 0 ps | full +11.2 ps, econ +83.0 ps, shift +6.8 ns | full +8.8 ps, econ +48.7 ps, shift +6.8 ns |
+| eclk insertion | at most 420 ps | 348.1 ps slow, 231.3 ps fast | 362.4 ps slow, 239.4 ps fast |
+| eclk skew | at most 80 ps | 57.1 ps slow, 45.2 ps fast | 63.4 ps slow, 39.8 ps fast |
+| Clock-pin slew, TT | at most 60 ps | 49.2 ps | 36.7 ps |
+| Slew, data pins | at most 320 ps | 285.2 ps worst, at SS | 318.6 ps worst, at SS |
+| Setup, SS | 0 ps | full +19.5 ps, econ +82.0 ps, shift +6.8 ns | full +8.8 ps, econ +48.7 ps, shift +6.8 ns |
 | Hold and removal, SS, TT and FF | 0 ps | met, worst +5.1 ps at FF | met, worst +1.7 ps at FF |
-| SLVT share | at most 32% | 3.58% | 4.85% |
-| Idle standard-cell power | at most 15% of searching | 8.4% (4.036 of 48.143 mW) | 8.4% (4.261 of 51.009 mW) |
-| Static IR drop | at most 3% | VDD 1.99%, VSS 2.31% | VDD 1.99%, VSS 1.94% |
-| Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2), 63.6% final | the same outline, 62.4% final |
+| SLVT share | at most 32% | 3.71% | 4.85% |
+| Idle standard-cell power | at most 15% of searching | 8.4% (3.838 of 45.918 mW) | 8.4% (4.261 of 51.009 mW) |
+| Static IR drop | at most 3% | VDD 1.98%, VSS 2.18% | VDD 1.99%, VSS 1.94% |
+| Outline | 1.3:1, 52%, die at most 36,250 um2 | 163.1 x 212.2 um core, 167.4 x 216.5 um die (36,249 um2), 62.4% final | the same outline, 62.4% final |
 | DRC, LVS | no class beyond a stock block's; clean | pass | pass |
-| eclk pulses | none under 440 ps | switch test 10 of 10 (zero-delay); 0.432 ns at SS with SDF on the clock cone | switch test 10 of 10 (zero-delay); 0.461 ns at SS with SDF on the clock cone |
-| Scan-input hold buffers | no limit; the fewer the better | 5,653 of 9,931 | 384 of 5,054 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.4% branches | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` in 13 minutes, empty HOME (commit 58788c3) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
+| eclk pulses | none under 440 ps | switch test 10 of 10 (zero-delay); 0.460 ns at SS with SDF on the clock cone | switch test 10 of 10 (zero-delay); 0.461 ns at SS with SDF on the clock cone |
+| Scan-input hold buffers | no limit; the fewer the better | 321 of 5,344 | 384 of 5,054 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 27 of 30, 17 of 20 |
+| Coverage | 90% lines and branches | pass, 5 branch points not reached | 99.5% lines, 98.4% branches |
+| CI | about 20 minutes | `.ci/run` in about 24 minutes, empty HOME (commit 8ba44d0) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
 
-runs/closure_s9.rst, runs/closure_s8.rst, runs/closure_s7.rst,
-runs/closure_s5.rst, runs/closure_s4.rst and runs/second_pass_e22.rst give
-the causes found and fixed on the way, runs/runs.csv lists every run, and
-runs/worst_paths_f5.rst, runs/worst_paths_f7.rst and runs/worst_paths_f9.rst
+runs/closure_s11.rst, runs/closure_s10.rst, runs/closure_s9.rst and the
+earlier records give the causes found and fixed on the way, runs/runs.csv
+lists every run, and runs/worst_paths_f10.rst and runs/worst_paths_f9.rst
 the worst path of each mode.
 
 ## Tools
