@@ -213,7 +213,8 @@ Own checks
 ----------
 
 ``make check-own`` passed after sign-off, with the figures of the preview
-that ran beside it on the same database: scan shift through 16 chains of
+that ran beside it on the same database, and ``make signoff`` ended at
+00:44 UTC, 5 h 49 min after it started, with no error: scan shift through 16 chains of
 1,006 or 1,007 flops, SLVT share 3.71%, outline and pins (62.4% final
 utilization), idle power 8.4% (3.838 of 45.918 mW), the switch test on the
 routed netlist (10 of 10, shortest eclk phase 0.469 ns zero-delay) and the
