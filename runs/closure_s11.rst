@@ -15,9 +15,9 @@ How the run was made
 commit 8ba44d0 with ``build`` linked to an empty folder, started at 18:55
 UTC. The checkout did not move during the run, and no stage was run by
 hand. The machine has 15 cores and 47 GB. From the final stage on, the
-pictures, the eclk pulse check with SDF delays and a preview of the own
-checks ran beside sign-off in a second clone, reading the final database
-only.
+pictures, the eclk pulse check with SDF delays, the hand-off views and a
+preview of the own checks ran beside sign-off in a second clone, reading
+the final database only.
 
 .. list-table:: Wall time of each stage of S11 at 12 threads (``build/flow/stage_times.csv``)
    :header-rows: 1
