@@ -254,6 +254,6 @@ Not run or still open
 - ``signoff run --release`` was not run on F10.
 - The outputs of the timing models keep one clock-to-output time without
   the derate, and eclk reads pessimistic through them; neither was traced.
-- ``.ci/run`` was last run on commit 8ba44d0 (about 24 minutes with an
-  empty HOME), not on the commits after it, which change documents, a
-  record and an own test outside CI.
+- ``.ci/run`` passed on commit 1afbba5 with an empty HOME in 27 minutes,
+  after the run, on the idle machine. The CI target of about 20 minutes is
+  not met on this machine.
