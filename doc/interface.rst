@@ -586,12 +586,12 @@ in reset, including the far side of a FIFO.
      - 40 ns
      - Everything above. ACTIVE_SEL returns to econ and ACTIVE_LAT to
        LAT_ECON's reset value, and the selector moves eclk to mclk_lo through
-       its handshake. This is the power-up reset. An overlap of ``erst_n`` and
-       ``crst_n`` of any length acts as this reset, with each held for its own
-       minimum length. The engine does not wait for ``memN_clk_ack`` after
-       this reset. It starts passes when the stash clear ends, so every
-       controller must run on mclk_lo by then, or the system must send no
-       request until all do.
+       its handshake. This is the power-up reset. An overlap of 10 ns or more
+       acts as this reset, with each held for its own minimum length. A
+       shorter overlap acts as this reset or as the two resets alone. The
+       engine does not wait for ``memN_clk_ack`` after this reset. It starts
+       passes when the stash clear ends, so every controller must run on
+       mclk_lo by then, or the system must send no request until all do.
 
 Both ``mclk_hi`` and ``mclk_lo`` must toggle during the power-up reset, at
 least four cycles each, since the clock selector cannot turn off a source
