@@ -7,8 +7,7 @@ chip team needs to place, connect and time it. The ports and registers are in
 the HLE interface, and the design behind them in the HLE specification.
 
 The figures below come from sign-off run S11 on layout F10 (SIGNOFF PASS)
-and from the hand-off views written from it, except where a table names run
-S5 on layout F5, the database of release 1.0.
+and from the hand-off views written from it.
 
 Views
 -----
@@ -135,27 +134,30 @@ registers through the selector and root gates (limit 420 ps):
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run S5, F5)
+   * - Figure (run S11, F10)
      - SS
      - FF
    * - eclk insertion, latest register
-     - 330.2 ps
-     - 218.5 ps
-   * - eclk skew over all 15,603 registers
-     - 53.9 ps
-     - 40.2 ps
+     - 348.1 ps
+     - 231.3 ps
+   * - eclk skew over all 15,693 registers
+     - 57.1 ps
+     - 45.2 ps
    * - eclk mean arrival at the port registers
-     - 303.8 ps
-     - 196.9 ps
+     - 310.8 ps
+     - 201.7 ps
    * - eclk port register furthest from the mean (2,148 registers)
-     - 22.5 ps
-     - 15.4 ps
+     - 26.1 ps
+     - 21.2 ps
    * - lclk mean arrival, furthest port register (215)
-     - 217.3 ps, 14.8 ps
-     - 139.5 ps, 10.9 ps
+     - 207.5 ps, 15.1 ps
+     - 133.7 ps, 10.2 ps
    * - cclk mean arrival, furthest port register (57)
-     - 94.1 ps, 1.3 ps
-     - 58.8 ps, 1.4 ps
+     - 97.0 ps, 14.9 ps
+     - 61.0 ps, 9.7 ps
+
+The insertion and skew rows come from the clock report of ``make signoff``,
+and the port register rows from sign-off's clocks group, both in full mode.
 
 Port timing
 -----------
