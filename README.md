@@ -86,7 +86,7 @@ its final database.
 | Scan-input hold buffers | no limit; the fewer the better | 321 of 5,344 | 384 of 5,054 |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | pass, 5 branch points not reached | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` in 27 minutes, empty HOME (commit 1afbba5) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
+| CI | about 20 minutes | `.ci/run` in 17 minutes, empty HOME (commit 01a1dee; 27 minutes on 1afbba5 before the function checks ran beside the flow) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
 
 runs/closure_s11.rst, runs/closure_s10.rst, runs/closure_s9.rst and the
 earlier records give the causes found and fixed on the way, runs/runs.csv
@@ -106,7 +106,7 @@ the worst path of each mode.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: installs what is missing and runs `make ci` |
+| `.ci/run` | The test command: installs what is missing and runs `make -j 3 ci` |
 | `make ci` | Bench, coverage and mutants by `signoff`, the reference model's tests, the flow through placement with its macro and supply check, and the early sign-off of the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement with scan chains |
 | `make all` | The flow to the final layout: clock tree with the chains stitched again by leaf, repair, global and detailed routing, ECO rounds, the slew stage, GDS and LEF |
