@@ -732,6 +732,41 @@ module hle_tb;
     end
   end
 
+  // CHAIN WATCH
+  // A pass reads at the ports a fixed time after its commit, so the cycles of reads on one
+  // clique's buckets and on another key's buckets give the commit order of a kick and a
+  // request. Every channel runs on mclk_hi in full mode, so one count serves all four.
+  bit               watching = 1'b0;
+  logic [3:0][21:0] chain_buckets = '0;
+  logic [3:0][21:0] other_buckets = '0;
+  longint           watch_cycle = 0;
+  int               chain_writes = 0;
+  int               trigger_writes = 0;
+  longint           trigger_cycle = -1;
+  longint           chain_read = -1;
+  longint           other_read = -1;
+
+  always @(posedge mem_clock[0]) begin
+    watch_cycle++;
+    if (watching) begin
+      for (int c = 0; c < 4; c++) begin
+        if (cmd_valid_seen[c] && cmd_addr_seen[c] == chain_buckets[c]) begin
+          if (cmd_write_seen[c]) begin
+            chain_writes++;
+            if (chain_writes == trigger_writes) begin
+              trigger_cycle = watch_cycle;
+            end
+          end else begin
+            chain_read = watch_cycle;
+          end
+        end
+        if (cmd_valid_seen[c] && !cmd_write_seen[c] && cmd_addr_seen[c] == other_buckets[c]) begin
+          other_read = watch_cycle;
+        end
+      end
+    end
+  end
+
   // SCOREBOARD
   // Requests are applied in response order, which is request order, so a key
   // dropped at a full stash set can be taken out where it is first seen missing.
@@ -1606,6 +1641,183 @@ module hle_tb;
     probe(random_key());
   endtask
 
+  // DELETE CLAIM AT A HIGH LOCK ENTRY
+  // A chain of 32 kicks from lock entry 0 ends in a full stash set. Nineteen deletes of
+  // absent keys then take entries 1 to 19, and the last request, a delete, takes entry 20.
+  // It is sent a given number of lclk cycles after the chain's 30th bucket write. Each
+  // delete of an absent key holds its entry until its decision, L + 3 cycles after its
+  // commit, so the latency is raised to keep the nineteen busy.
+  localparam int CLAIM_LATENCY = 32;
+  localparam int CLAIM_FILLERS = 19;
+  localparam int CLAIM_TRIGGER = 30;
+  localparam int CLAIM_DELAY = 60;
+  localparam int CLAIM_SET_CLIQUES [2] = '{7, 9};
+
+  function automatic logic [103:0] absent_clique_key(input int clique);
+    for (int i = 0; i < CLIQUE_KEYS; i++) begin
+      if (!stored.exists(clique_key(clique, i))) begin
+        return clique_key(clique, i);
+      end
+    end
+    return '0;
+  endfunction
+
+  task automatic claim_chain(input int clique, input logic [103:0] last, input int delay,
+                             output longint last_offset, output longint kick_offset);
+    logic [103:0] key;
+    logic [103:0] filler;
+    real start;
+    key = absent_clique_key(clique);
+    if (key == '0) begin
+      fail($sformatf("clique %0d has no key left to start a chain", clique));
+    end
+    for (int c = 0; c < 4; c++) begin
+      chain_buckets[c] = bucket_index(key, c);
+      other_buckets[c] = bucket_index(last, c);
+    end
+    chain_writes = 0;
+    trigger_writes = CLAIM_TRIGGER;
+    trigger_cycle = -1;
+    chain_read = -1;
+    other_read = -1;
+    watching = 1'b1;
+    send_expect(OP_INSERT, key, random_result(), KICKED, '0);
+    start = $realtime;
+    while (trigger_cycle < 0 && $realtime - start < 20000.0) begin
+      @(posedge lclk);
+    end
+    if (trigger_cycle < 0) begin
+      fail($sformatf("the chain of clique %0d wrote %0d buckets, fewer than %0d", clique, chain_writes,
+                     CLAIM_TRIGGER));
+    end
+    repeat (delay) @(posedge lclk);
+    for (int i = 0; i < CLAIM_FILLERS; i++) begin
+      filler = random_key();
+      while (stash_set(filler) == stash_set(key)) begin
+        filler = random_key();
+      end
+      send(OP_DELETE, filler);
+    end
+    send(OP_DELETE, last);
+    wait_quiet("chain against a delete");
+    watching = 1'b0;
+    last_offset = other_read - trigger_cycle;
+    kick_offset = chain_read - trigger_cycle;
+    if (other_read < 0 || chain_read < 0) begin
+      fail("no read of the deleted key or of the chain's buckets seen at the ports");
+    end
+  endtask
+
+  // search of every key of the two cliques
+  task automatic claim_check(input string what);
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < CLIQUE_KEYS; i++) begin
+        send(OP_SEARCH, clique_key(CLAIM_SET_CLIQUES[k], i));
+      end
+    end
+    wait_quiet(what);
+  endtask
+
+  task automatic test_stash_claim();
+    logic [103:0] residents [$];
+    logic [103:0] in_set [2][$];
+    logic [103:0] last;
+    logic [7:0] set;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint last_offset;
+    longint kick_offset;
+    int reference_kick;
+    int planned;
+    int delay;
+    int chain;
+    int reached;
+    int drops_before;
+
+    // fill and four victims in the shared set
+    set = stash_set(clique_key(CLAIM_SET_CLIQUES[0], 0));
+    fill_clique(CLAIM_SET_CLIQUES[0], 8);
+    fill_clique(CLAIM_SET_CLIQUES[1], 8);
+    wait_quiet("claim cliques fill");
+    for (int round = 0; round < 2; round++) begin
+      send_expect(OP_INSERT, clique_key(CLAIM_SET_CLIQUES[0], 8 + round), random_result(), KICKED, '0);
+      send_expect(OP_INSERT, clique_key(CLAIM_SET_CLIQUES[1], 8 + round), random_result(), KICKED, '0);
+      wait_quiet("claim set fill");
+    end
+    set_latency(1'b1, CLAIM_LATENCY);
+    change_mode(1);
+
+    // Reference: the last request deletes an absent key, so the set stays full and the
+    // chain's last victim must be dropped. It also times the last kick against the trigger.
+    drop_mode = 1'b1;
+    drops_before = drops_seen;
+    csr_read_reg(REG_OVF_COUNT, count_before);
+    last = random_key();
+    while (stash_set(last) == set) begin
+      last = random_key();
+    end
+    claim_chain(CLAIM_SET_CLIQUES[0], last, CLAIM_DELAY, last_offset, kick_offset);
+    claim_check("claim reference");
+    csr_read_reg(REG_OVF_COUNT, count_after);
+    if (count_after[15:0] != count_before[15:0] + 16'd1 || drops_seen != drops_before + 1) begin
+      fail($sformatf("chain into the full set 0x%02h: OVF_COUNT %0d to %0d and %0d keys found missing, one drop expected",
+                     set, count_before[15:0], count_after[15:0], drops_seen - drops_before));
+    end
+    reference_kick = int'(kick_offset);
+    planned = reference_kick - int'(last_offset) - 1;
+    note($sformatf("claim reference: last kick %0d and last delete %0d cycles after the trigger", kick_offset,
+                   last_offset));
+
+    // Deletes of a key in the set from about four cycles before the last kick to a few
+    // after it. A delete that commits first frees its way for the kick, so the chain's
+    // last victim must be kept. A kick that commits first may drop it.
+    delay = CLAIM_DELAY + (planned - 3) * 17 / 16;    // lclk cycles per eclk cycle, about 17/16
+    reached = 0;
+    for (int step = 0; step < 7; step++) begin
+      stash_residents(residents);
+      for (int k = 0; k < 2; k++) begin
+        in_set[k].delete();
+        foreach (residents[i]) begin
+          for (int n = 0; n < CLIQUE_KEYS; n++) begin
+            if (residents[i] == clique_key(CLAIM_SET_CLIQUES[k], n)) begin
+              in_set[k].push_back(residents[i]);
+            end
+          end
+        end
+      end
+      if (in_set[0].size() + in_set[1].size() < 4) begin
+        chain = in_set[0].size() <= in_set[1].size() ? 0 : 1;
+        send_expect(OP_INSERT, absent_clique_key(CLAIM_SET_CLIQUES[chain]), random_result(), KICKED, '0);
+        wait_quiet("claim set refill");
+        step--;
+        continue;
+      end
+      chain = in_set[0].size() < in_set[1].size() ? 0 : in_set[0].size() > in_set[1].size() ? 1 : step % 2;
+      last = in_set[1 - chain][0];
+      drop_mode = 1'b0;
+      drops_before = drops_seen;
+      csr_read_reg(REG_OVF_COUNT, count_before);
+      claim_chain(CLAIM_SET_CLIQUES[chain], last, delay + step - 3, last_offset, kick_offset);
+      planned = reference_kick - int'(last_offset) - 1;
+      drop_mode = kick_offset < last_offset;
+      claim_check("delete against the last kick");
+      csr_read_reg(REG_OVF_COUNT, count_after);
+      note($sformatf("claim step %0d: delete %0d and last kick %0d cycles after the trigger, %0d planned, OVF_COUNT %0d to %0d",
+                     step, last_offset, kick_offset, planned, count_before[15:0], count_after[15:0]));
+      if (last_offset < kick_offset && count_after[15:0] != count_before[15:0]) begin
+        fail($sformatf("a victim was dropped at stash set 0x%02h although the delete of %h committed %0d cycles before the chain's last kick",
+                       set, last, kick_offset - last_offset));
+      end
+      if (planned >= 1 && planned <= 4) begin
+        reached++;
+      end
+    end
+    drop_mode = 1'b0;
+    if (reached == 0) begin
+      fail("no delete came 1 to 4 cycles ahead of the last kick as the reference timed it");
+    end
+  endtask
+
   task automatic test_stash();
     logic [103:0] residents [$];
     logic [31:0] value;
@@ -1707,6 +1919,7 @@ module hle_tb;
       send(OP_SEARCH, residents[1]);
       wait_quiet("stash residents");
     end
+    test_stash_claim();
     probe(clique_key(0, 0));
   endtask
 
@@ -1893,6 +2106,9 @@ module hle_tb;
     logic [103:0] residents [$];
     logic [103:0] spare [$];
     logic [103:0] movers [$];
+    logic [103:0] first_key;
+    logic [103:0] second_key;
+    int low;
     set_latency(1'b1, 8);
     change_mode(1);
     for (int k = 4; k < CLIQUES; k++) begin
@@ -1995,6 +2211,46 @@ module hle_tb;
         send(OP_SEARCH, clique_key(c, random_range(0, 12 + pass)));
       end
       wait_quiet("last chains");
+    end
+
+    // Two stash updates that wait together from lock entries far apart, one of entries 0
+    // to 10 and entry 12, with deletes of absent keys in the entries between, so entry 11
+    // waits for no write. The searches behind keep every stash cycle busy until a bubble.
+    set_latency(1'b1, 16);
+    change_mode(1);
+    wait_quiet("stash writes of two entries");
+    stash_residents(residents);
+    for (int round = 0; round < 4; round++) begin
+      low = round == 3 ? 10 : 3 * round;
+      first_key = '0;
+      second_key = '0;
+      foreach (residents[i]) begin
+        if (first_key == '0) begin
+          first_key = residents[i];
+        end else if (second_key == '0 && stash_set(residents[i]) != stash_set(first_key)) begin
+          second_key = residents[i];
+        end
+      end
+      if (second_key == '0) begin
+        fail($sformatf("no two stash keys of different sets for round %0d", round));
+        break;
+      end
+      residents = residents.find(k) with (k != first_key && k != second_key);
+      for (int i = 0; i < low; i++) begin
+        send(OP_DELETE, random_key());
+      end
+      send(OP_INSERT, first_key, random_result());
+      for (int i = low + 1; i < 12; i++) begin
+        send(OP_DELETE, random_key());
+      end
+      send(OP_INSERT, second_key, random_result());
+      for (int i = 0; i < 40; i++) begin
+        send(OP_SEARCH, random_key());
+      end
+      wait_quiet("stash writes of two entries");
+      send(OP_SEARCH, first_key);
+      send(OP_SEARCH, second_key);
+      wait_quiet("stash writes of two entries");
     end
 
     // a mode change waits for every pending write to retire
