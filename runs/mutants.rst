@@ -151,3 +151,65 @@ run passed.
 The second run passed lock, design and bench (ten runs) and drew the same
 mutants. Mutant 18 is now caught by test=reset,seed=6. Coverage was not run
 with these changes.
+
+Stash grant and a delete's claim at entry 20
+--------------------------------------------
+
+Two survivors of the full mutant run were logic that the bench reached but did
+not load in the right way:
+
+- 14 (all modules): in the stash grant's lowest-one search, the OR of
+  entries 0 to 10 is lost above entry 11. While an entry of 0 to 10 and one
+  of 12 and up wait for a stash write, and entry 11 does not, both are
+  granted and marked sent, and one write is made to the ORed entry number.
+- 94 (control logic): entry 20 never sets its delete claim. A delete at
+  entry 20 then lets a kick for the stash commit behind it, read the set
+  before the delete's write, and drop its key while the set has room.
+
+The chains run now updates two stash keys of different sets from entries 0,
+3, 6 or 10 and from entry 12, with deletes of absent keys in the entries
+between, and 40 searches behind them so that both writes wait. Both keys are
+searched after. The stash run fills stash set 0x36 from cliques 7 and 9 at
+L = 32 and runs a chain of 32 kicks from entry 0 into the full set. Nineteen
+deletes of absent keys take entries 1 to 19, and a delete of a key in the set
+takes entry 20, sent at seven steps around the chain's last kick. The order
+of the delete and the last kick is read from their bucket reads at the ports.
+When the delete's read comes first the victim must be kept (no OVF_COUNT step,
+every key of both cliques found). A reference chain with an absent key in the
+delete's place must drop its victim, and it times the last kick, so the run
+fails unless some delete lands 1 to 4 cycles ahead of it. On the RTL the
+steps met 7, 6, 5, 5, 2, 1 and 1 cycles.
+
+We applied each change by hand to a copy of the RTL and built the bench as
+sign-off does. With the old bench the copy of 94 passed the stash, chains,
+order and update runs. The copy of 14 already failed the old chains run,
+while the mutant netlist passed it, since the RTL and the netlist runs do not
+keep the same cycle timing there. With the new bench:
+
+.. code-block:: text
+
+   copy of 94, test=stash,seed=2: BENCH FAIL at 15054.780 ns [stash]: a victim was
+   dropped at stash set 0x36 although the delete of 5419afb070c1c636fd98a7a8c8
+   committed 5 cycles before the chain's last kick
+   mutant netlist 14, test=chains,seed=13: BENCH FAIL at 21412.549 ns [chains]: tag
+   0x51a op 0 key 008025716b18c240df340330c5: got HIT 0x9ddd8, expected HIT 0xf7a99
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - RTL bench time
+   * - last mutant run before the change (bench time from ``--only lock,design,bench``)
+     - 26 of 30
+     - 16 of 20
+     - 8.7 s
+   * - ``signoff run ... --only lock,design,bench,mutants``, after
+     - 27 of 30
+     - 17 of 20
+     - 10.0 s
+
+The stash run grew from 5 to 21 us and the chains run from 23 to 24 us.
+Survivors left: 5, 22 and 24 over all modules and 101, 103 and 109 in
+control logic, as in the list above. Coverage was not run.
