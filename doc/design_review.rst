@@ -424,12 +424,15 @@ specification).
        into its full set, from 0 to 2L + 15 cycles at L = 16 in full.
      - ``make delete-claim`` (outside CI), on the RTL and on a copy without
        the claim, which must fail. The models' runs without the claim fail
-       too.
+       too. The bench's stash run sends a delete from lock entry 20 at seven
+       steps around the last kick of a chain into its full set at L = 32,
+       and fails when the victim is dropped after the delete read first.
      - passed on the RTL at every gap that occurs (47 of 48; gap 26 cannot
        occur). The copy without the claim drops the last victim with a way
        free at gaps 0 to 4. Only one chain runs and its stash write is
        sent at its earliest, so a stash write delayed by a busy bank is not
-       covered.
+       covered. The stash run passes on the RTL and fails with entry 20's
+       claim removed (mutant 94 of the mutant check, runs/mutants.rst).
    * - W10
      - No RTL check covers a kick for the stash that commits while another
        entry's delete write of the same set waits to be sent.

@@ -155,8 +155,8 @@ with these changes.
 Stash grant and a delete's claim at entry 20
 --------------------------------------------
 
-Two survivors of the full mutant run were logic that the bench reached but did
-not load in the right way:
+Two survivors of run S11's mutant check were logic that the bench reached but
+did not load in the right way:
 
 - 14 (all modules): in the stash grant's lowest-one search, the OR of
   entries 0 to 10 is lost above entry 11. While an entry of 0 to 10 and one
@@ -201,11 +201,11 @@ keep the same cycle timing there. With the new bench:
      - All modules
      - Control logic
      - RTL bench time
-   * - last mutant run before the change (bench time from ``--only lock,design,bench``)
+   * - run S11, before the change (bench time from ``--only lock,design,bench``)
      - 26 of 30
      - 16 of 20
      - 8.7 s
-   * - ``signoff run ... --only lock,design,bench,mutants``, after
+   * - ``signoff run ... --only lock,design,bench,mutants``, commit 2cea42c
      - 27 of 30
      - 17 of 20
      - 10.0 s
