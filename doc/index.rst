@@ -11,6 +11,7 @@ ASAP7 at 1066 MHz.
    interface
    integration
    design_review
+   release_1.1
    release_1.0
 
 - HLE specification: the design, its pipeline and lock-table protocol,
@@ -22,7 +23,8 @@ ASAP7 at 1066 MHz.
   the block.
 - Design review: the findings of the plan reviews, their fixes and the tests
   that cover them.
-- HLE release 1.0: what the release holds, its figures and its open rows.
+- HLE release 1.1 (layout F10) and release 1.0 (layout F5): what each release
+  holds, its figures and its open rows.
 
 The reference model (model/hle_ref.py) is the executable form of the table's
 behaviour at the link and of the hash.

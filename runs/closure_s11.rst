@@ -251,7 +251,8 @@ Not run or still open
 
 - DRT-1231 in the first ECO round's incremental route was not traced
   inside the router. It cost the round a whole route.
-- ``signoff run --release`` was not run on F10.
+- ``signoff run --release`` was not run on F10 in this run. It passed
+  later on a copy of this run's flow folder (runs/release_f10.rst).
 - The outputs of the timing models keep one clock-to-output time without
   the derate, and eclk reads pessimistic through them; neither was traced.
 - ``.ci/run`` passed on commit 1afbba5 with an empty HOME in 27 minutes,

@@ -65,3 +65,4 @@ d1_route,4874872,22,"route stage by hand at 8 threads (3063 s): no violation; fu
 d1_eco_full,4874872,22,"first full ECO round by hand at 8 threads (4378 s): 317 cells changed, 1503 nets rerouted, incremental route clean (24.5 min), no DRT-1231",,,,,,,0,,,closure_s10.rst
 s11_grt,8ba44d0,22,"make signoff THREADS=12 SIGNOFF_FLAGS=--record from an empty folder (run S11): grt stage, no overflow",-5.1,,,-14.2,15.1,0,,,,closure_s11.rst
 signoff_s11,8ba44d0,22,"make signoff THREADS=12 SIGNOFF_FLAGS=--record from an empty folder (run S11, layout F10): SIGNOFF PASS hle: 28 passed; check-own PASS",19.5,82.0,6839.1,0,5.1,0,0,11509,67223,closure_s11.rst
+release_f10,f481691,22,"signoff run --release -j 8 on a copy of run S11's flow folder (layout F10), bench with the stash and chains cases: SIGNOFF PASS hle: 29 passed",19.5,82.0,6839.1,0,5.1,0,0,11509,67223,release_f10.rst

@@ -20,15 +20,17 @@ runs/clock_tree_f9.png, runs/clock_tree_f7.png and runs/clock_tree_f5.png.
 
 ## Status
 
-**Layout F10 is signed off.** It comes from one `make signoff THREADS=12
-SIGNOFF_FLAGS=--record`, run S11, in a fresh clone of commit 8ba44d0 with
-an empty build folder and no stage run by hand. It gave
-`SIGNOFF PASS hle: 28 passed`, and every own check passed
-(`check-own: PASS`). runs/signoff.csv is S11's record, and
-runs/closure_s11.rst gives the wall time of each stage. The commits after
-8ba44d0 change documents, run records and an own test outside CI
-(`make delete-claim`, with its target in flow/tests.mk), and no input of
-the flow, the bench or sign-off.
+**Layout F10 is signed off and is release 1.1** (doc/release_1.1.rst). It
+comes from one `make signoff THREADS=12 SIGNOFF_FLAGS=--record`, run S11,
+in a fresh clone of commit 8ba44d0 with an empty build folder and no stage
+run by hand. It gave `SIGNOFF PASS hle: 28 passed`, and every own check
+passed (`check-own: PASS`). runs/signoff.csv is S11's record, and
+runs/closure_s11.rst gives the wall time of each stage. Commit f481691 adds
+two bench cases (runs/mutants.rst), and `signoff run --release` of that
+commit on F10's database gave `SIGNOFF PASS hle: 29 passed`
+(runs/release_f10.rst). The commits after 8ba44d0 change documents, run
+records, CI's job order, own tests outside CI and the bench, and no input
+of the flow.
 
 F10 is the first layout of the RTL with two mends made after layout F9:
 
@@ -53,13 +55,12 @@ F10 is the first layout of the RTL with two mends made after layout F9:
 Layout F9 (run S9, runs/closure_s9.rst) was the signed-off layout of the
 RTL before the mends, and release 1.0 (doc/release_1.0.rst) is layout F5 of
 run S5, signed off at commit 038edec with `signoff run --release` passed.
-F10 has not been through `signoff run --release`. `make views` and
-`make views-check` ran on F10's final database beside sign-off and passed
-(runs/closure_s11.rst).
+`make views` and `make views-check` ran on F10's final database beside
+sign-off and passed (runs/closure_s11.rst).
 
 `signoff/pending` is empty. Open weaknesses, none of them a missed target,
-are listed in doc/design_review.rst (rows W2 and W8 are medium) and at the
-end of runs/closure_s11.rst.
+are listed in doc/design_review.rst (rows W2 and W8 are medium), under
+Known limits in doc/release_1.1.rst and at the end of runs/closure_s11.rst.
 
 The table gives F10 and F9, each from its run's sign-off and own checks on
 its final database.
@@ -84,7 +85,7 @@ its final database.
 | DRC, LVS | no class beyond a stock block's; clean | pass | pass |
 | eclk pulses | none under 440 ps | switch test 10 of 10 (zero-delay); 0.460 ns at SS with SDF on the clock cone | switch test 10 of 10 (zero-delay); 0.461 ns at SS with SDF on the clock cone |
 | Scan-input hold buffers | no limit; the fewer the better | 321 of 5,344 | 384 of 5,054 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | 27 of 30, 17 of 20 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release run of f481691; 26 and 16 in S11, before the two bench cases) | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | pass, 5 branch points not reached | 99.5% lines, 98.4% branches |
 | CI | about 20 minutes | `.ci/run` in 17 minutes, empty HOME (commit 01a1dee; 27 minutes on 1afbba5 before the function checks ran beside the flow) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
 
