@@ -28,9 +28,9 @@ The hand-off views are built, not committed. ``make signoff`` and then
 ``make views`` write them from the final database under ``build/views``: GDS
 with fill, LEF, Liberty models of full and econ at SS and FF, the netlist
 with and without the physical cells, SPEF at SS and FF (one extraction),
-and one SDC for each mode at SS and at FF. On the F10 database every view read back, and
-``make views-check`` passed with 24 comparisons and no failure
-(runs/closure_s11.rst).
+and one SDC for each mode at SS and at FF. On the F10 database every view
+read back, and ``make views-check`` passed with 24 comparisons and no
+failure (runs/closure_s11.rst).
 
 Figures
 -------
