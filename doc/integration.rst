@@ -215,18 +215,29 @@ their own corner:
      - 81.5 / 94.9 / 91.9
      - 52.6 / 60.4 / 58.5
 
-To time the block through a model, place the external delays on a clock with
-this latency (early and late), and propagate the real clock to the model's
-clock pin. OpenSTA subtracts the model's clock-tree path from an ideal clock
-at the pin, which puts every input check about one insertion delay early.
+To time the block through a model, launch the inputs from a clock with this
+latency (early and late), capture the outputs on a clock with the late latency
+alone, and propagate the real clock to the model's clock pin. The block's own
+timing reads an output's setup against the reference register's late latency.
+Against the early one, every eclk output reads 38 ps (FF) to 62 ps (SS) below
+the flat block. The models keep one clock-to-output time, the late one without
+the derate, so outputs are captured at the late latency in hold as well.
+OpenSTA subtracts the model's clock-tree path from an ideal clock at the pin,
+which puts every input check about one insertion delay early.
 write_timing_model leaves out the 5% OCV derate, so each input's setup and
 hold constraints carry what the derate takes from that input's worst path
-inside the block, up to 25.1 ps on F10, as the model's notes state. Outputs keep one
-clock-to-output time, the late one, without the derate, so their hold figures
-are optimistic. On the F10 views the models read lclk setup up to 7.3 ps
-above the flat block's port paths at SS (3.3 ps at FF), and lclk hold 3.7 ps
-below (1.4 ps at FF). Their eclk figures are 12 to 62 ps and their cclk setup
-figures 26 to 48 ps pessimistic. The comparison is in the record of run S11.
+inside the block, up to 25.1 ps on F10, as the model's notes state.
+
+On the F10 views, ``make views-check`` reads lclk setup up to 7.3 ps above the
+flat block's port paths at SS (3.3 ps at FF), and lclk hold 3.7 ps below
+(1.4 ps at FF). The eclk figures are 3 to 23 ps and the cclk setup figures 18
+to 35 ps pessimistic. Most of the eclk difference is at the inputs, where the
+flat block takes back the OCV of the selector path that the reference register
+shares with the capturing register (18.4 ps at SS, 10.8 ps at FF). A model has
+no such path. At ``csr_rdata`` and ``csr_ack`` the model's clock-to-output time
+is about 30 ps above the block's own, so their hold reads up to 40 ps above the
+flat block at SS (17 ps at FF), where they have 300 ps of hold slack (150 ps at
+FF).
 
 Mode change
 -----------

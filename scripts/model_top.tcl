@@ -52,10 +52,10 @@ link_design hle_top
 # CONSTRAINTS OF THE MODE
 # Periods, uncertainty and port budgets from the block's constraints. The
 # budgets count from each clock's mean arrival at the port registers, which the
-# model gives for this corner; a virtual clock with that latency launches and
-# captures the ports, and the real clock reaches the model's clock pin. The
-# real clock is propagated, because OpenSTA subtracts the model's clock tree
-# path from an ideal clock at the pin.
+# model gives for this corner; virtual clocks with that latency launch the
+# inputs and capture the outputs, and the real clock reaches the model's clock
+# pin. The real clock is propagated, because OpenSTA subtracts the model's clock
+# tree path from an ideal clock at the pin.
 set file [open $::env(MODEL_SDC)]
 set sdc [read $file]
 close $file
@@ -67,21 +67,29 @@ if {[regexp {create_generated_clock -name eclk -source \[get_ports \{(\w+)\}\]} 
   dict set periods eclk [dict get $periods $eclk_source]
 }
 set top [open $out_dir/hle_top.sdc w]
+# The block's own timing reads an output's setup against the reference
+# register's late latency, not its early one. Outputs are captured at the late
+# latency in hold too, because the model keeps only the late clock-to-output
+# time.
 dict for {clock reference} $references {
-  set ports ${clock}_ports
-  puts $top "create_clock -name $clock -period [dict get $periods $clock] \[get_ports {[dict get $reference pin]}\]"
+  set period [dict get $periods $clock]
+  set early [dict get $reference early]
+  set late [dict get $reference late]
+  puts $top "create_clock -name $clock -period $period \[get_ports {[dict get $reference pin]}\]"
   puts $top "set_propagated_clock \[get_clocks {$clock}\]"
-  puts $top "create_clock -name $ports -period [dict get $periods $clock]"
-  puts $top "set_clock_latency -min [dict get $reference early] \[get_clocks {$ports}\]"
-  puts $top "set_clock_latency -max [dict get $reference late] \[get_clocks {$ports}\]"
+  puts $top "create_clock -name ${clock}_inputs -period $period"
+  puts $top "set_clock_latency -min $early \[get_clocks {${clock}_inputs}\]"
+  puts $top "set_clock_latency -max $late \[get_clocks {${clock}_inputs}\]"
+  puts $top "create_clock -name ${clock}_outputs -period $period"
+  puts $top "set_clock_latency $late \[get_clocks {${clock}_outputs}\]"
   foreach {- check value} [regexp -all -inline "set_clock_uncertainty -(setup|hold) (\\S+) $clock\\n" $sdc] {
-    puts $top "set_clock_uncertainty -$check $value \[get_clocks {$clock $ports}\]"
+    puts $top "set_clock_uncertainty -$check $value \[get_clocks {$clock ${clock}_inputs ${clock}_outputs}\]"
   }
 }
 set budgeted {}
 foreach {line direction delay clock side port} [regexp -all -line -inline \
     {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $sdc] {
-  puts $top "set_${direction}_delay $delay -clock \[get_clocks {${clock}_ports}\] -$side -add_delay \[get_ports {$port}\]"
+  puts $top "set_${direction}_delay $delay -clock \[get_clocks {${clock}_${direction}s}\] -$side -add_delay \[get_ports {$port}\]"
   dict set budgeted $port [list $direction $clock]
 }
 foreach line [regexp -all -line -inline {^set_load .*$|^set_timing_derate -(early|late) \S+$} $sdc] {
@@ -126,7 +134,7 @@ foreach {check side} {setup max hold min} {
     if {$clock eq "NULL"} {
       continue
     }
-    set name [regsub {_ports$} [get_name $clock] {}]
+    set name [regsub {_(inputs|outputs)$} [get_name $clock] {}]
     set slack [sta::time_sta_ui [$path_end slack]]
     if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
       dict set worst $name $slack
