@@ -228,16 +228,19 @@ write_timing_model leaves out the 5% OCV derate, so each input's setup and
 hold constraints carry what the derate takes from that input's worst path
 inside the block, up to 25.1 ps on F10, as the model's notes state.
 
-On the F10 views, ``make views-check`` reads lclk setup up to 7.3 ps above the
-flat block's port paths at SS (3.3 ps at FF), and lclk hold 3.7 ps below
-(1.4 ps at FF). The eclk figures are 3 to 23 ps and the cclk setup figures 18
-to 35 ps pessimistic. Most of the eclk difference is at the inputs, where the
-flat block takes back the OCV of the selector path that the reference register
-shares with the capturing register (18.4 ps at SS, 10.8 ps at FF). A model has
-no such path. At ``csr_rdata`` and ``csr_ack`` the model's clock-to-output time
-is about 30 ps above the block's own, so their hold reads up to 40 ps above the
-flat block at SS (17 ps at FF), where they have 300 ps of hold slack (150 ps at
-FF).
+``make views-check`` drives each budgeted input of its top with the block's
+driving cell, as the flat block is timed. A chip top counts its own drivers
+instead. On the F10 views it reads lclk setup up to 6.0 ps above the flat
+block's port paths at SS (2.6 ps at FF), and lclk hold 0.6 ps below (0.1 ps
+at FF). The eclk figures are 3 to 22 ps and the cclk setup figures 18 to
+35 ps pessimistic. Port by port, only link and control inputs read setup
+above the flat block (up to 6.0 ps and 3.6 ps at SS). Most of the eclk
+difference is at the inputs, where the flat block takes back the OCV of the
+selector path that the reference register shares with the capturing register
+(18.4 ps at SS, 10.8 ps at FF). A model has no such path. At ``csr_rdata``
+and ``csr_ack`` the model's clock-to-output time is about 30 ps above the
+block's own, so their hold reads up to 40 ps above the flat block at SS
+(17 ps at FF), where they have 300 ps of hold slack (150 ps at FF).
 
 Mode change
 -----------

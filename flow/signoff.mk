@@ -154,7 +154,7 @@ $(addprefix readback-sdc_,$(VIEW_SDC_CASES)): readback-sdc_%:
 
 $(addprefix readback-lib_,$(VIEW_CASES)): readback-lib_%:
 	MODEL_LIB=$(VIEWS_DIR)/lib/hle_$*.lib MODEL_NETLIST=$(VIEWS_DIR)/hle.v \
-	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc MODEL_OUT=$(READBACK_DIR)/lib_$* \
+	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc MODEL_CORNER=$(word 2,$(subst _, ,$*)) MODEL_OUT=$(READBACK_DIR)/lib_$* \
 	  sta -no_splash -no_init -exit scripts/model_top.tcl > $(READBACK_DIR)/lib_$*.log 2>&1 \
 	  || { tail -5 $(READBACK_DIR)/lib_$*.log; echo lib_$* >> $(READBACK_DIR)/failed; }
 
@@ -179,6 +179,6 @@ $(VIEW_CHECK_DIR)/flat_%.txt: $(VIEWS_DIR)/hle.v $(VIEW_SPEFS) $(VIEW_SDCS) scri
 $(VIEW_CHECK_DIR)/model_%/timing.txt: $(VIEWS_DIR)/lib/hle_%.lib $(VIEWS_DIR)/hle.v $(VIEW_SDCS) scripts/model_top.tcl
 	@mkdir -p $(VIEW_CHECK_DIR)
 	MODEL_LIB=$(VIEWS_DIR)/lib/hle_$*.lib MODEL_NETLIST=$(VIEWS_DIR)/hle.v \
-	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc MODEL_OUT=$(VIEW_CHECK_DIR)/model_$* \
+	  MODEL_SDC=$(VIEWS_DIR)/sdc/hle_$*.sdc MODEL_CORNER=$(word 2,$(subst _, ,$*)) MODEL_OUT=$(VIEW_CHECK_DIR)/model_$* \
 	  sta -no_splash -no_init -exit scripts/model_top.tcl > $(VIEW_CHECK_DIR)/model_$*.log 2>&1 \
 	  || { tail -5 $(VIEW_CHECK_DIR)/model_$*.log; exit 1; }

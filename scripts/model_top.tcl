@@ -46,6 +46,10 @@ if {[dict size $references] != 3} {
   error "model_top: [dict size $references] reference registers in the model, expected eclk, lclk and cclk"
 }
 read_liberty $::env(MODEL_LIB)
+
+# The input ports' driving cell, at the model's corner.
+set kit [dict get {slow SS fast FF} $::env(MODEL_CORNER)]
+read_liberty [glob $::env(FLOW_BUILD)/lib/asap7sc7p5t_INVBUF_LVT_${kit}_*.lib]
 read_verilog $out_dir/hle_top.v
 link_design hle_top
 
@@ -94,6 +98,15 @@ foreach {line direction delay clock side port} [regexp -all -line -inline \
 }
 foreach line [regexp -all -line -inline {^set_load .*$|^set_timing_derate -(early|late) \S+$} $sdc] {
   if {[string match set_* $line]} {
+    puts $top $line
+  }
+}
+
+# Budgeted inputs keep the block's driving cell, so that the top counts the
+# driver into the model's pin as the flat block does. The clock ports go
+# without it, as in the session that wrote the model.
+foreach {line port} [regexp -all -line -inline {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $sdc] {
+  if {[dict exists $budgeted $port] && [lindex [dict get $budgeted $port] 0] eq "input"} {
     puts $top $line
   }
 }
