@@ -1190,10 +1190,13 @@ RTL's choice.
 
 The message model checks liveness only from tables with both buckets full and
 with one-way sets, since the verifier's liveness pass runs on one thread, and
-that run is split in two by whether the second stash set starts empty. A
-pipeline run with three requests from those tables passed 18 million states
-before its liveness pass, which did not end, so sequences of three requests,
-such as a search between two chain starts, are left to the bench.
+that run is split in two by whether the second stash set starts empty.
+Three requests a run do not fit in the five-minute limit. On the models of
+commit 8c44fe9, a pipeline run by hand with three requests from those tables
+and no liveness pass found no error in 17.4 million states (679 s on 2
+threads). Liveness with three requests, and three requests from the other
+tables, were not checked, so sequences of three requests, such as a search
+between two chain starts, are left to the bench.
 
 Results
 ~~~~~~~
@@ -1309,17 +1312,30 @@ Changed rules were run once by hand to see that the properties catch them:
   retires one cycle before that match. L + 3 is therefore the least count
   that works.
 - A chain's bucket reservation handed back at the write pick fails in the
-  message model with an insert of a key that a lock entry holds. I(X1)
-  displaces V1 from a, a is released when the write leaves, and I(V1)
-  commits and answers as if V1 were absent while V1 is still the entry's
-  flight key. The pipeline model does not reach this with two requests, since
-  nothing there delays the kick of V1 past the pick. This is why an entry
-  keeps its bucket until its chain's next pass decides, and a delete and an
-  update of a key in the middle of a chain are a bench case.
+  message model with an insert of a key that a lock entry holds (2.09
+  million states, 52 s on 2 threads, models of commit 8c44fe9). I(X2)
+  displaces V2 from b, b is released when the write leaves, and I(V2)
+  commits and answers as if V2 were absent while V2 is still the entry's
+  flight key. The pipeline model, with the same hand-back at the send of a
+  chain's write, fails with two requests with an insert that meets a lock
+  hit (0.89 million states, 29 s on 2 threads). I(V2) arrives eight cycles
+  after I(X2) and is taken one cycle before the write to b is picked. The
+  kick of V2 is taken only in the cycle of that pick, behind I(V2), so I(V2)
+  passes cycle 3 with b already handed back and meets the flight key V2.
+  This is why an entry keeps its bucket until its chain's next pass decides,
+  and a delete and an update of a key in the middle of a chain are a bench
+  case.
 - A fetched write sent whatever the pass at cycle 2 reads, and a reservation
   handed back at the fetch instead of the send, pass the pipeline model with
-  two requests, since the bubble asked at 7 + L follows every fetch with an
-  empty slot. With three requests and no liveness pass the first fails with
-  a bucket write that meets a read (21.0 million states, 665 s on 2 threads)
-  and the second with a write under a pass that holds the old data (23.3
-  million states, 760 s).
+  two requests (1.08 million states, about 180 s on 2 threads), since the
+  bubble asked at 7 + L follows every fetch with an empty slot. With three
+  requests and no liveness pass the first fails with a bucket write that
+  meets a read (21.0 million states, 771 s on 2 threads) and the second with
+  a write under a pass that holds the old data (23.3 million states, 875 s).
+  These four runs were made on the models of commit 8c44fe9. In both
+  failing traces an update of V1 is followed seven cycles later by a search
+  of V1, and the update's write is fetched while that search is at cycle 2.
+  In the first, a second search of V1 follows at once, and the write, sent
+  in the next cycle, meets its read of a. In the second, a second update of
+  V1 follows at once, reserves a after the fetch hands it back, and reads a
+  before the write lands.

@@ -102,8 +102,7 @@ make a bench case.
 Checks seen to fail
 -------------------
 
-We ran two changed rules once by hand to see that the properties catch
-them:
+We ran four changed rules by hand to see that the properties catch them:
 
 - Retire counter at L + 2 instead of L + 3 (pipeline): ``Assertion failed:
   search returns a stale result``. An update of V1 is followed six cycles
@@ -115,23 +114,107 @@ them:
   rule (LATENCY 1, 2 threads) and gave the same assertion, with an update
   and a search six cycles apart as above.
 - Reservation of a chain's bucket handed back at the write pick
-  (message model): ``Assertion failed: insert of a key that a lock entry
-  holds``. I(X1) displaces V1 from a, a is handed back when the write
-  leaves, and I(V1) commits and answers as if V1 were absent while V1 is
-  still the entry's flight key. The pipeline model does not find this at
-  two requests, since there nothing delays the kick of V1 past the pick.
+  (message model, no liveness pass): ``Assertion failed: insert of a key
+  that a lock entry holds``. I(X2) displaces V2 from b, b is handed back
+  when the write leaves, and I(V2) commits and answers as if V2 were absent
+  while V2 is still the entry's flight key. The edit replaces ``if !entries[e].moving then release(e);
+  endif;`` in the command rule by ``release(e);``. The same edit in the
+  pipeline model, ``if !entries[e].chain then release(e); endif;`` in
+  ``send_write`` replaced by ``release(e);``, fails with two requests, with
+  ``Assertion failed: insert, delete or kick meets a lock hit``. I(V2)
+  arrives eight cycles after I(X2) and is taken one cycle before the write
+  to b is picked. The kick of V2 is taken only in the cycle of the pick,
+  behind I(V2), so I(V2) passes cycle 3 with b handed back and meets the
+  flight key V2. This differs from the first version of the pipeline model
+  (commit 254851b), which passes with the edit (1,113,671 states, liveness
+  included). The version with the write fetch (commit 22030c5) fails with it
+  in the same way, so the two-request case came with the write fetch.
   A delete and an update of a key in the middle of a chain, with other
   kicks ahead in the queue, make the bench case.
+- Fetched write sent whatever the pass at cycle 2 reads (pipeline, the
+  ``!will_read(ahead2, c)`` term taken out of the send of a fetched write),
+  and reservation handed back at the fetch (pipeline, ``if
+  !entries[e].chain then release(e); endif;`` added after the fetch). With
+  two requests both pass, liveness included, since the bubble asked at
+  7 + L follows every fetch with an empty slot. With three requests from
+  every table and no liveness pass both fail. In both traces an update of
+  V1 is followed seven cycles later by a search of V1, and the update's
+  write is fetched while that search is at cycle 2. In the first, a second
+  search of V1 follows at once, and the write, sent in the next cycle,
+  meets its read of a. In the second, a second update of V1 follows at
+  once, reserves a after the fetch hands it back, and reads a before the
+  write lands.
+
+We made the variants with sed on copies of the models of commit 8c44fe9,
+as ``run_models.sh`` does. Three requests is ``REQUEST_LIMIT: 3``, the
+liveness pass is taken out with ``/^liveness/,$d``, and the pipeline start
+tables are cut to both buckets full by setting ``start_ok`` to
+``a != KEY_COUNT & b != KEY_COUNT``. Each ran on 2 threads with a limit of
+30 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Size
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - unchanged (pipeline)
+     - 3 requests, both buckets full, no liveness
+     - 17,396,373
+     - 24,655,533
+     - 679
+     - no error
+   * - chain's bucket handed back at the pick (messages)
+     - 2 requests, all tables, no liveness
+     - 2,093,659
+     - 4,593,488
+     - 52
+     - insert of a key that a lock entry holds, as expected
+   * - chain's bucket handed back at the pick (pipeline)
+     - 2 requests, all tables
+     - 886,411
+     - 1,067,725
+     - 29
+     - insert meets a lock hit
+   * - fetched write sent under a read
+     - 2 requests, all tables
+     - 1,075,912
+     - 1,320,512
+     - 171
+     - no error
+   * - fetched write sent under a read
+     - 3 requests, all tables, no liveness
+     - 20,989,786
+     - 28,555,033
+     - 771
+     - bucket write meets a read, as expected
+   * - reservation handed back at the fetch
+     - 2 requests, all tables
+     - 1,082,872
+     - 1,327,472
+     - 181
+     - no error
+   * - reservation handed back at the fetch
+     - 3 requests, all tables, no liveness
+     - 23,305,759
+     - 32,638,362
+     - 875
+     - write under a pass that holds the old data, as expected
 
 Not covered
 -----------
 
 Two slots a bucket, four channels, four stash ways, 256 sets and a kick
 limit of 32 are cut to the size above. Three requests a run do not fit in
-five minutes: a pipeline run with three requests from the tables with both
-buckets full passed 18 million states before its liveness pass, which did
-not end. Sequences of three requests, such as a search between two chain
-starts, are left to the bench.
+five minutes. On the models of commit 8c44fe9, a pipeline run by hand with
+three requests from the tables with both buckets full and no liveness pass
+found no error in 17.4 million states (679 s on 2 threads, 2.2 GB resident).
+Its liveness pass was not run, and the unchanged model was not run with
+three requests from the other tables. Sequences of three requests, such as
+a search between two chain starts, are left to the bench.
 The message model checks liveness only from tables with both buckets full.
 Egress credits, link reset, mode change, resets, the error opcode, the age
 field and the victim choice by age and LFSR (the models try every victim)
