@@ -116,8 +116,10 @@ Known limits and open rows
   head waits a cycle for its opcode while no entry is spare.
 - Full search rate needs a memory latency of 18 cycles or less.
 - The Liberty models give outputs one clock-to-output time without the OCV
-  derate, and read eclk 12 to 62 ps pessimistic against the flat block
-  (integration notes, Port timing).
+  derate, so ``csr_rdata`` and ``csr_ack`` read hold up to 40 ps above the
+  flat block at SS. Through ``make views-check`` the models read eclk 3 to
+  22 ps below the flat block, and link inputs' setup up to 6.0 ps above it
+  (integration notes, Port timing; runs/model_top_f10.rst).
 - The SRAM macros have typical-only views, so timing through them, macro
   power and IR drop are estimates.
 - ``crst_n`` asserts the cclk reset at once. A fall within a setup time of

@@ -254,7 +254,9 @@ Not run or still open
 - ``signoff run --release`` was not run on F10 in this run. It passed
   later on a copy of this run's flow folder (runs/release_f10.rst).
 - The outputs of the timing models keep one clock-to-output time without
-  the derate, and eclk reads pessimistic through them; neither was traced.
+  the derate, and eclk reads pessimistic through them; neither was traced
+  in this run. The eclk difference was traced later to the model top, not
+  the models (runs/model_top_f10.rst).
 - ``.ci/run`` passed on commit 1afbba5 with an empty HOME in 27 minutes,
   after the run, on the idle machine. The CI target of about 20 minutes is
   not met on this machine.
