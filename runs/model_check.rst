@@ -34,9 +34,9 @@ Results
 The table below is the first version of the models, with six runs. The
 thirteen runs of the current models are in the specification (Protocol
 models). ``make model MODEL_THREADS=2`` on commit f1e5ca0 gave the state
-counts of that table for every run that passes, and every counterexample
-that it lists, and ended with ``model check: all runs as expected`` after
-35 minutes.
+counts of that table for every run that passes, each run without a fix
+found its counterexample, and the whole ended with ``model check: all runs
+as expected`` after 35 minutes.
 
 The whole of ``make model`` on the first version took about 11 minutes on 4
 threads and ended with ``model check: all runs as expected``.
