@@ -56,7 +56,8 @@ Layout F9 (run S9, runs/closure_s9.rst) was the signed-off layout of the
 RTL before the mends, and release 1.0 (doc/release_1.0.rst) is layout F5 of
 run S5, signed off at commit 038edec with `signoff run --release` passed.
 `make views` and `make views-check` ran on F10's final database beside
-sign-off and passed (runs/closure_s11.rst).
+sign-off and passed (runs/closure_s11.rst), and again after two faults of
+the check's model top were mended (runs/model_top_f10.rst).
 
 `signoff/pending` is empty. Open weaknesses, none of them a missed target,
 are listed in doc/design_review.rst (rows W2 and W8 are medium), under
@@ -133,7 +134,8 @@ and commit.
 
 - `rtl/`: the design, one module per file; `tb/`: the testbench and the
   macros' own models; `tests/`: case generator, cases and own checks.
-- `doc/`: specification, interface, integration notes, design review.
+- `doc/`: specification, interface, integration notes, design review and
+  the release notes.
 - `model/`: reference model and Murphi models.
 - `flow/`: synthesis and physical-design scripts, their settings by stage in
   `flow/settings/`, and the mode constraints in `flow/sdc/`; `scripts/`: own
