@@ -29,8 +29,8 @@ runs/closure_s11.rst gives the wall time of each stage. Commit f481691 adds
 two bench cases (runs/mutants.rst), and `signoff run --release` of that
 commit on F10's database gave `SIGNOFF PASS hle: 29 passed`
 (runs/release_f10.rst). The commits after 8ba44d0 change documents, run
-records, CI's job order, own tests outside CI and the bench, and no input
-of the flow.
+records, CI's job order, own tests outside CI, the bench and the model top
+of `make views-check`, and no input of a flow stage.
 
 F10 is the first layout of the RTL with two mends made after layout F9:
 
