@@ -230,7 +230,9 @@ inside the block, up to 25.1 ps on F10, as the model's notes state.
 
 ``make views-check`` drives each budgeted input of its top with the block's
 driving cell, as the flat block is timed. A chip top counts its own drivers
-instead. On the F10 views it reads lclk setup up to 6.0 ps above the flat
+instead. It compares the worst slack of each clock and the slack of each
+budgeted port with the flat block, and fails where the top reads more than
+10 ps above it, except in output hold. On the F10 views it reads lclk setup up to 6.0 ps above the flat
 block's port paths at SS (2.6 ps at FF), and lclk hold 0.6 ps below (0.1 ps
 at FF). The eclk figures are 3 to 22 ps and the cclk setup figures 18 to
 35 ps pessimistic. Port by port, only link and control inputs read setup

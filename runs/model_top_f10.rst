@@ -89,7 +89,12 @@ OCV of the selector path that the flat block takes back between the
 reference register and the capturing register (18.4 ps at SS), which a model
 cannot hold.
 
-The port-by-port comparison was made with scripts outside the repository and
-is not part of ``make views-check``, which compares the worst slack of each
-clock only. The model writer was not changed, so the models are those of
-run S11.
+The port-by-port figures first came from scripts outside the repository.
+``make views-check`` now compares every budgeted port too, and fails where
+the model top reads more than 10 ps above the flat block, except in output
+hold, which it reports only, since the model keeps the late clock-to-output
+time for hold as well. With the top of before the driving cell it failed
+on 18 link and memory inputs (19,064 port slacks compared, worst +20.0 ps
+at ``mem2_rdata[127]`` in econ at SS), where the table by clock had passed.
+With the mended top it passes with no failure. The model writer was not
+changed, so the models are those of run S11.

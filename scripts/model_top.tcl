@@ -159,6 +159,14 @@ foreach {check side} {setup max hold min} {
 }
 close $timing
 
+# SLACK BY PORT
+set ports [open $out_dir/ports.txt w]
+foreach name [dict keys $budgeted] {
+  set port [get_ports $name]
+  puts $ports [format "port %s %s %s" [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $ports
+
 foreach failure [lrange $failures 0 19] {
   puts "model_top: FAIL $failure"
 }

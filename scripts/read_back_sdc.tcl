@@ -83,6 +83,11 @@ foreach {check side} {setup max hold min} {
     }
   }
 }
+
+# SLACK BY PORT
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  puts $out [format "port %s %s %s" [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+}
 close $out
 
 # AGAINST THE FLOW'S FINAL REPORT

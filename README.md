@@ -114,7 +114,7 @@ the worst path of each mode.
 | `make all` | The flow to the final layout: clock tree with the chains stitched again by leaf, repair, global and detailed routing, ECO rounds, the slew stage, GDS and LEF |
 | `make signoff` | The final layout, `signoff run signoff/hle.toml` on every group, then the own checks (`make check-own`) |
 | `make views` | GDS, LEF, Liberty per mode and corner, SPEF, both netlists and SDC from the final database, each read back (run it after `make signoff`) |
-| `make views-check` | The block timed through its Liberty models in a small top, against the flat block |
+| `make views-check` | The block timed through its Liberty models in a small top, against the flat block clock by clock and port by port |
 | `make switch-netlist` | The switch test and eclk pulse check on the routed netlist (zero-delay) |
 | `make eclk-pulse-sdf` | The eclk pulse check on the routed clock cone with SDF delays at SS and FF (Icarus) |
 | `make bench-rate` | The bench's insert_rate run at 8 and 22 lock entries, each on an RTL copy with that default (Verilator, outside CI) |
