@@ -70,7 +70,8 @@ specification).
      - passed: test=update,seed=3, with updates, deletes and searches of
        clique 4 right behind its kick, three rounds. Message model, data
        property, which fails when the reservation is handed back at the
-       write pick.
+       write pick. The pipeline model fails too when it is handed back at
+       the send, with two requests (runs/model_check.rst).
    * - R4
      - Two chains end in one stash set within L + 3 cycles, both see way 3
        free and both write it, and one victim is lost uncounted. A stash write
