@@ -133,3 +133,14 @@ scheme = "qualified"
 from = ["access_rdata"]
 to = ["csr_rdata"]
 reason = "held in eclk while access_ack is high, loaded in cclk on the synchronized acknowledge"
+
+# FAULTS
+[[fault]]
+name = "stash_clear_down"
+patch = "tests/cases/faults/stash_clear_down.patch"
+fails = "bench:run/test=reset,seed=6"
+
+[[fault]]
+name = "mode_change_no_ack"
+patch = "tests/cases/faults/mode_change_no_ack.patch"
+fails = "bench:run/test=switch,seed=7"

@@ -269,13 +269,17 @@ module hle_tb;
 
   // CONTROLLER CLOCKS
   logic [3:0] mem_clock;
+  logic [3:0] mem_clock_running;
+  logic [3:0] mem_clk_hold = '0;
 
   for (genvar c = 0; c < 4; c++) begin : controller
     hle_tb_clock_select select (
       .fast_clock (mclk_hi),
       .slow_clock (mclk_lo),
       .select     (mem_clk_sel[c]),
+      .hold       (mem_clk_hold[c]),
       .clock      (mem_clock[c]),
+      .running    (mem_clock_running[c]),
       .ack        (mem_clk_ack[c])
     );
   end
@@ -558,6 +562,81 @@ module hle_tb;
     change_window = 1'b0;
   endtask
 
+  // The acknowledge of one controller is held back for hold_ns after its clock
+  // has moved. From the new select on the ports until the release, no channel
+  // may take a command and STATUS must show the old mode with CHANGE_BUSY.
+  bit ack_hold_window = 1'b0;
+  int held_channel = 0;
+  int held_changes = 0;
+  int held_polls = 0;
+
+  task automatic change_mode_held(input int sel, input int channel, input real hold_ns);
+    int new_lat;
+    int waited;
+    int reads;
+    real moved_ns;
+    logic [31:0] value;
+    new_lat = sel != 0 ? reg_lat_full : reg_lat_econ;
+    change_window = 1'b1;
+    set_controller_lat(sel, new_lat);
+    held_channel = channel;
+    mem_clk_hold[channel] = 1'b1;
+    csr_write_reg(REG_MODE, sel);
+
+    // new select on the ports
+    waited = 0;
+    while (mem_clk_sel != {4{sel[0]}} && waited < 2000) begin
+      @(posedge mclk_lo);
+      waited++;
+    end
+    ack_hold_window = 1'b1;
+
+    // held controller on its new clock
+    while (mem_clock_running[channel] != sel[0] && waited < 2000) begin
+      @(posedge mclk_lo);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("mode change to %0d: channel %0d controller clock has not moved", sel, channel));
+    end
+    moved_ns = $realtime;
+
+    // STATUS while the acknowledge is held
+    // A read takes its value in eclk up to about 10 ns after it starts. No read
+    // starts in the last 20 ns of the hold, to keep that value inside it.
+    reads = 0;
+    while ($realtime - moved_ns < hold_ns - 20.0) begin
+      csr_read_reg(REG_STATUS, value);
+      reads++;
+      if (value[1] != 1'b1 || int'(value[0]) != active_sel || int'(value[13:8]) != active_lat) begin
+        fail($sformatf("STATUS 0x%08h while channel %0d holds back its clock acknowledge, expected CHANGE_BUSY with select %0d latency %0d",
+                       value, channel, active_sel, active_lat));
+      end
+    end
+    if (reads == 0) begin
+      fail($sformatf("no STATUS read while channel %0d held back its clock acknowledge", channel));
+    end
+    held_polls += reads;
+    if (moved_ns + hold_ns > $realtime) begin
+      #(moved_ns + hold_ns - $realtime);
+    end
+
+    // release
+    ack_hold_window = 1'b0;
+    mem_clk_hold[channel] = 1'b0;
+    wait_status(sel, new_lat, "mode change with a held acknowledge", active_sel, active_lat);
+    active_sel = sel;
+    active_lat = new_lat;
+    for (int c = 0; c < 4; c++) begin
+      if (mem_clk_ack[c] != sel[0] || mem_clk_sel[c] != sel[0]) begin
+        fail($sformatf("channel %0d select %0d acknowledge %0d after the change to %0d with a held acknowledge", c,
+                       mem_clk_sel[c], mem_clk_ack[c], sel));
+      end
+    end
+    change_window = 1'b0;
+    held_changes++;
+  endtask
+
   // A control reset alone during a change lets the change finish with the select
   // and latency taken at the MODE write, while MODE and the latency registers
   // return to their reset values. The reset comes either soon after the MODE
@@ -702,6 +781,9 @@ module hle_tb;
       if (checking && mem_cmd_valid[c] && mem_clk_sel[c] != mem_clk_ack[c]) begin
         fail($sformatf("channel %0d command while its controller clock is switching", c));
       end
+      if (checking && mem_cmd_valid[c] && ack_hold_window) begin
+        fail($sformatf("channel %0d command while channel %0d holds back its clock acknowledge", c, held_channel));
+      end
     end
 
     always @(posedge mem_clock[c]) begin
@@ -774,6 +856,7 @@ module hle_tb;
   logic [20:0] uncertain_state [logic [111:0]];
   int          uncertain_count [logic [103:0]];
   bit          dropped [logic [103:0]];
+  bit          stash_cleared [logic [103:0]];  // stash keys that an engine reset removed
   int drops_seen = 0;
 
   function automatic bit key_may_leave(input logic [103:0] key);
@@ -1010,6 +1093,10 @@ module hle_tb;
       fail($sformatf("response tag 0x%03h, expected 0x%03h (op %0d key %h)", tag, request.tag, request.op, request.key));
     end
     check_latency(record);
+    if (request.op == OP_SEARCH && stash_cleared.exists(request.key) && status != MISS) begin
+      fail($sformatf("key %h of stash set 0x%02h answers %s after the stash clear of an engine reset", request.key,
+                     stash_set(request.key), status_name(status)));
+    end
     if (request.op == OP_DELETE && delete_pending.exists(request.key)) begin
       delete_pending[request.key]--;
       if (delete_pending[request.key] <= 0) begin
@@ -2468,6 +2555,13 @@ module hle_tb;
       #(random_range(5, 60) * 1.0 + random_range(0, 999) / 1000.0);
       if (round % 5 == 3) begin
         change_mode_control_reset(active_sel == 0 ? 1 : 0, round % 10 == 8);
+      end else if (round % 5 == 1 || round % 5 == 4) begin
+        // searches that wait in the ingress FIFO through the change
+        for (int i = 0; i < 24; i++) begin
+          send(OP_SEARCH, pool_key());
+        end
+        change_mode_held(active_sel == 0 ? 1 : 0, random_range(0, 3),
+                         random_range(100, 499) * 1.0 + random_range(0, 999) / 1000.0);
       end else begin
         change_mode(active_sel == 0 ? 1 : 0);
       end
@@ -2485,6 +2579,11 @@ module hle_tb;
     end
     if (control_reset_changes != 4) begin
       fail($sformatf("%0d changes ran across a control reset, expected 4", control_reset_changes));
+    end
+    note($sformatf("%0d changes with a held acknowledge, %0d STATUS reads while it was held", held_changes,
+                   held_polls));
+    if (held_changes != 8) begin
+      fail($sformatf("%0d changes ran with a held acknowledge, expected 8", held_changes));
     end
     probe(pool_key());
   endtask
@@ -2584,8 +2683,16 @@ module hle_tb;
   // resets alone, together, at each phase, and an access in the first cycle after
   task automatic test_reset();
     logic [103:0] key;
+    logic [103:0] residents [$];
     logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0] set;
+    bit sets_used [256];
+    int sets;
     int phases;
+    longint responses;
+    real release_ns;
+    real bound_ns;
     for (int i = 0; i < 64; i++) begin
       key_pool.push_back(random_key());
       send(OP_INSERT, key_pool[i], random_result());
@@ -2593,6 +2700,29 @@ module hle_tb;
     set_latency(1'b1, 16);
     change_mode(1);
     wait_quiet("reset fill");
+
+    // stash keys in many sets
+    // Clique 3 is left out, since it shares two buckets with clique 2.
+    for (int c = 0; c < CLIQUES; c++) begin
+      if (c != 3) begin
+        fill_clique(c, 9);
+      end
+    end
+    wait_quiet("stash fill");
+    stash_residents(residents);
+    sets = 0;
+    foreach (residents[i]) begin
+      set = stash_set(residents[i]);
+      if (!sets_used[set] && set != 8'h00 && set != 8'hFF) begin
+        sets++;
+      end
+      sets_used[set] = 1'b1;
+    end
+    note($sformatf("%0d keys in %0d stash sets before the engine reset", residents.size(), sets));
+    if (sets < 16) begin
+      fail($sformatf("stash keys in %0d sets other than 0x00 and 0xFF before the engine reset, expected at least 16",
+                     sets));
+    end
 
     // engine reset in mid-traffic, full mode kept
     gap_percent = 10;
@@ -2602,12 +2732,50 @@ module hle_tb;
     send_queue.delete();
     key = random_key();
     engine_reset(10.0);
+    release_ns = $realtime;
+    responses = response_count;
     send(OP_INSERT, key, 20'h1);
     send(OP_SEARCH, key);
     key_pool.delete();
     key_pool.push_back(key);
+
+    // STATUS and the first response during the stash clear
+    // The engine leaves reset at the second eclk edge after erst_n rises, and the
+    // first can come at once, which ends the 256-cycle clear 257 cycles after the
+    // release at the earliest. The bound allows one cycle of that for the
+    // synchronizer and leaves out the pipeline and the egress crossing.
+    bound_ns = 256 * eclk_period();
+    expected = {18'd0, 6'(active_lat), 5'd0, 1'b1, 1'b0, 1'(active_sel)};
+    fork
+      begin
+        // The read waits 16 cycles to take its value after the engine has left
+        // reset, where INIT_BUSY also reads 1.
+        #(16 * eclk_period());
+        csr_read_reg(REG_STATUS, value);
+        if (value !== expected) begin
+          fail($sformatf("STATUS 0x%08h early in the stash clear after an engine reset, expected 0x%08h", value,
+                         expected));
+        end
+      end
+      begin
+        wait (response_count != responses);
+        note($sformatf("first response %0.3f ns after the engine reset's release", $realtime - release_ns));
+        if ($realtime - release_ns < bound_ns) begin
+          fail($sformatf("first response %0.3f ns after the engine reset's release, before the stash clear of 256 eclk cycles (%0.3f ns) can end",
+                         $realtime - release_ns, bound_ns));
+        end
+      end
+    join
     wait_status(1, 16, "after engine reset");
     wait_idle("first access after engine reset");
+
+    // stash keys gone after the clear
+    foreach (residents[i]) begin
+      stash_cleared[residents[i]] = 1'b1;
+      send(OP_SEARCH, residents[i]);
+    end
+    wait_idle("stash keys after engine reset");
+    stash_cleared.delete();
     probe(key);
 
     // link reset in mid-traffic at each phase of a transfer
@@ -2963,7 +3131,9 @@ module hle_tb_clock_select (
   input  logic fast_clock,
   input  logic slow_clock,
   input  logic select,               // 1 selects fast_clock
+  input  logic hold,                 // keeps ack at its value
   output logic clock,
+  output logic running,              // select that clock runs on
   output logic ack
 );
 
@@ -2974,6 +3144,7 @@ module hle_tb_clock_select (
   logic slow_sync = 1'b1;
   logic slow_enable = 1'b1;
   logic ack_state = 1'b0;
+  logic ack_reported = 1'b0;
 
   // SOURCE ENABLES
   // Each enable moves only while its own clock is low, and only after the
@@ -3007,6 +3178,16 @@ module hle_tb_clock_select (
     end
   end
 
-  assign ack = ack_state;
+  assign running = ack_state;
+
+  // A real controller may report its new clock long after it runs on it, so
+  // the bench can hold the acknowledge back while the clock moves.
+  always @(ack_state or hold) begin
+    if (!hold) begin
+      ack_reported = ack_state;
+    end
+  end
+
+  assign ack = ack_reported;
 
 endmodule
