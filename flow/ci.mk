@@ -4,7 +4,7 @@
 ci: ci-function ci-model ci-place ci-early
 
 ci-function:
-	signoff run signoff/hle.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
+	signoff run signoff/hle.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out build/ci/function
 
 ci-model:
 	$(PYTHON) model/test_hle_ref.py

@@ -109,7 +109,7 @@ the worst path of each mode.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what is missing and runs `make -j 3 ci` |
-| `make ci` | Bench, coverage and mutants by `signoff`, the reference model's tests, the flow through placement with its macro and supply check, and the early sign-off of the placed database |
+| `make ci` | Bench, coverage, mutants and the planted faults by `signoff`, the reference model's tests, the flow through placement with its macro and supply check, and the early sign-off of the placed database |
 | `make place` | Synthesis, floorplan, power grid and placement with scan chains |
 | `make all` | The flow to the final layout: clock tree with the chains stitched again by leaf, repair, global and detailed routing, ECO rounds, the slew stage, GDS and LEF |
 | `make signoff` | The final layout, `signoff run signoff/hle.toml` on every group, then the own checks (`make check-own`) |
