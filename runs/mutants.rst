@@ -213,3 +213,96 @@ keep the same cycle timing there. With the new bench:
 The stash run grew from 5 to 21 us and the chains run from 23 to 24 us.
 Survivors left: 5, 22 and 24 over all modules and 101, 103 and 109 in
 control logic, as in the list above. Coverage was not run.
+
+Stash clear and the controllers' acknowledges
+---------------------------------------------
+
+Two one-line faults outside the mutant check's draw passed every test of
+``make ci`` on commit a6683e7:
+
+- ``rtl/hle_stash.sv``: the stash clear after an engine reset steps its set
+  down instead of up. It then clears sets 0x00 and 0xFF only and drops
+  INIT_BUSY two cycles after the reset, so requests start at once and keys
+  stashed before the reset are still found.
+- ``rtl/hle_mode_ctrl.sv``: the settle state of a mode change ends on
+  ``engine_idle`` alone, which is always true there. The change then ends one
+  cycle after the switch, without waiting for the selector or for the four
+  ``memN_clk_ack`` inputs.
+
+The bench missed the first because no run stashed keys before an engine
+reset and searched them after it, and none timed the first response or read
+INIT_BUSY during the clear. It missed the second because the controller
+model acknowledges within a few of its clock cycles, before the engine's
+synchronizers could see a late acknowledge. Both faults are now patches in
+``tests/cases/faults`` and ``[[fault]]`` entries of ``signoff/hle.toml``, so
+the sign-off's faults check plants each one and requires the named run to
+fail. Before the bench change that check failed:
+
+.. code-block:: text
+
+   FAIL  faults       0 of 2 items passed, 139 s
+           fail stash_clear_down: no item of bench went from pass to fail
+           fail mode_change_no_ack: no item of bench went from pass to fail
+
+The reset run now fills 23 cliques to nine keys before the engine reset,
+which stashes 23 keys in 20 sets other than 0x00 and 0xFF (the run fails
+below 16 such sets). After the release it reads STATUS 16 eclk cycles in and
+expects INIT_BUSY with the kept mode (0x00001005), fails a first response
+earlier than 256 eclk cycles after the release, and searches every stashed
+key after the clear, each of which must miss. The engine leaves reset at the
+second eclk edge after the pin rises, so the clear cannot end before 257
+cycles. The bound keeps one cycle of that for the synchronizer, and it leaves
+out the pipeline and the egress crossing. On the RTL the first response came
+268.8 ns (seed 6) and 267.7 ns (seed 11) after the release, against a bound
+of 240.1 ns.
+
+The controller model can now hold its acknowledge after its clock has moved.
+In the switch run, 8 of the 20 changes (4 each way) hold the acknowledge of a
+random channel for 100 to 500 ns, with 24 searches queued ahead of the MODE
+write. From the new select on ``memN_clk_sel`` until the release no channel
+may take a command, and every STATUS read that takes its value inside the
+hold must show CHANGE_BUSY with the old ACTIVE_SEL and ACTIVE_LAT. The run
+counts the held changes and the reads (8 and 56 on the RTL). The selector's
+own wait is not seen at the ports, since the bench has no eclk, so the
+acknowledge wait is what the run shows.
+
+With the fault patched, ``signoff run --only faults`` printed:
+
+.. code-block:: text
+
+   stash_clear_down run/test=reset,seed=6: BENCH FAIL at 6273.766 ns [reset]:
+   first response 34.705 ns after the engine reset's release, before the stash
+   clear of 256 eclk cycles (240.128 ns) can end
+   BENCH FAIL at 6303.590 ns [reset]: STATUS 0x00001001 early in the stash clear
+   after an engine reset, expected 0x00001005
+   BENCH FAIL at 6384.766 ns [reset]: key 08f650faa50c9524ff5cbb33e9 of stash set
+   0x36 answers HIT after the stash clear of an engine reset
+   mode_change_no_ack run/test=switch,seed=7: BENCH FAIL at 2051.166 ns [switch]:
+   channel 0 command while channel 1 holds back its clock acknowledge
+
+The first fault also fails the reset run of seed 11, and the second fails the
+switch run only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults
+     - All modules
+     - Control logic
+   * - ``signoff run ... --only faults``, bench of commit a6683e7
+     - 0 of 2
+     - not run
+     - not run
+   * - ``signoff run ... --only lock,design,bench,coverage,mutants,faults``,
+       commit e977718
+     - 2 of 2
+     - 27 of 30
+     - 17 of 20
+
+Coverage passed in the same run. The twelve RTL runs took 9.8 s together
+(10.0 s at commit 2cea42c). The reset runs grew from 35 to 42 us and
+the switch run from 10 to 13 us. ``signoff run --only gatesim`` passed every
+run on the synthesized netlist of this RTL from three random starts and from
+all ones. Its final-netlist item failed, since no final database was built
+for it, so the new cases have not run on F10's routed netlist.

@@ -28,9 +28,13 @@ passed (`check-own: PASS`). runs/signoff.csv is S11's record, and
 runs/closure_s11.rst gives the wall time of each stage. Commit f481691 adds
 two bench cases (runs/mutants.rst), and `signoff run --release` of that
 commit on F10's database gave `SIGNOFF PASS hle: 29 passed`
-(runs/release_f10.rst). The commits after 8ba44d0 change documents, run
-records, CI's job order, own tests outside CI, the bench and the model top
-of `make views-check`, and no input of a flow stage.
+(runs/release_f10.rst). Commit e977718 adds bench cases for stash keys
+across an engine reset and for late controller clock acknowledges, and two
+faults that the sign-off's faults check plants (runs/mutants.rst). These
+cases passed on the RTL and on the synthesized netlist, and have not run on
+F10's routed netlist. The commits after 8ba44d0 change documents, run
+records, CI's jobs, own tests outside CI, the bench, the faults and the model
+top of `make views-check`, and no input of a flow stage.
 
 F10 is the first layout of the RTL with two mends made after layout F9:
 
