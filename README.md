@@ -92,7 +92,7 @@ its final database.
 | Scan-input hold buffers | no limit; the fewer the better | 321 of 5,344 | 384 of 5,054 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (release run of f481691; 26 and 16 in S11, before the two bench cases) | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | pass, 5 branch points not reached | 99.5% lines, 98.4% branches |
-| CI | about 20 minutes | `.ci/run` in 17 minutes, empty HOME (commit 01a1dee; 18 minutes on f1e5ca0 beside a model run; 27 minutes on 1afbba5 before the function checks ran beside the flow) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
+| CI | about 20 minutes | `.ci/run` in 14 minutes with the faults check, empty HOME (commit 5057a00; 17 minutes on 01a1dee, 18 on f1e5ca0 beside a model run) | `.ci/run` in 12 minutes, empty HOME (commit baf5492) |
 
 runs/closure_s11.rst, runs/closure_s10.rst, runs/closure_s9.rst and the
 earlier records give the causes found and fixed on the way, runs/runs.csv
